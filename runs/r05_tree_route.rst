@@ -119,6 +119,52 @@ modes at every corner. Two checks failed:
    fail hold/func/FF: -0.006198 ns, scan_in[6] to u_class_sum/total[5]$_DFF_P_/SI; 11 of 12710 endpoints miss
    fail hold/shift/FF: -0.014986 ns, u_apb_regs/write_q$_DFF_P_/QN to u_config_sync/config_data[113]$_DFF_P_/SI; 180 of 19233 endpoints miss
 
-Both are in signoff/pending with their figures. The routing check was still
-running at the end of the session, and the rest of the whole run (function on the netlists, equivalence, crossings,
-power, IR, DRC and LVS) have no result yet.
+Both are in signoff/pending with their figures.
+
+Whole sign-off run
+==================
+
+The whole run followed on the same final database and the synthesized
+netlist: ``signoff run signoff/omr.toml -j 6 --record``, both modes at SS, TT
+and FF, 37 minutes. It wrote ``runs/signoff.csv``. The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL omr (not signed off): 24 passed; failed: routing, ir; open: grid, slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, placement, size, structure, design, equiv (compared with
+scan_en and test_mode at 0), crossings, lvs, parasitics, electrical,
+corners, macros, exceptions, clocks, constrained, sdc, power (57.5 mW),
+bench, coverage, gatesim, rtl, drc, mutants and goals. The misses:
+
+.. code-block:: text
+
+   FAIL  routing  fail rules/Metal_Spacing/M4: 1 ... inst:u_win_prev_even/u_macro and line0_read_data[0] at 9.454 85.128 um
+   ERROR ir       error run: the current of clk_trunk_0, clk_trunk_1, clk_trunk_2 cannot be counted,
+                  since their supply pins are on no supply net
+   OPEN  grid     fail pins: 6 supply pins are on no net of their kind ... clk_trunk_0/VDD, ...
+   OPEN  slack    fail hold/func/TT: -0.0036 ns ... scan_in[6] to u_class_sum/total[5]$_DFF_P_/SI
+                  fail hold/func/FF: -0.006198 ns ... 11 of 12710 endpoints miss
+                  fail hold/shift/SS: -0.000105 ns ... 1 of 19233 endpoints miss
+                  fail hold/shift/TT: -0.005932 ns ...
+                  (hold/shift/FF: -0.014986 ns, 180 endpoints, from the first checks above)
+
+Diagnosis and fixes for the next run:
+
+- The trunk buffers are marked dont_touch in the tree hook, and
+  global_connect skips such cells (ODB-0383, seen when the tree database was
+  loaded again and global_connect was called on it). That left their
+  supplies open, which fails grid and stops the drop analysis. The trunk
+  hook now connects them before marking them, and stops with FLW-932 if a
+  supply pin stays open.
+- The line delays stood edge to edge on the window banks. The macro script
+  now leaves a 2.16 um gap under each line delay.
+- Hold moved by about 22 ps from global route to extraction, and the flow's
+  merged SDC does not time the shift mode's APB-to-config paths as shift
+  does. A scripted hold repair on the routed database, one round a sign-off
+  mode with the routed wires extracted (flow/scripts/eco_hold.tcl), now runs
+  ahead of the final report.
+
+No drop figure from sign-off exists for this run, since the IR check could
+not run.

@@ -195,7 +195,16 @@ $clock_net setNonDefaultRule $trunk_rule
 foreach inst [lrange $omr_clock::trunk 0 end-1] {
   [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
 }
+# global_connect skips a cell marked dont_touch (ODB-0383), which left the
+# trunk buffers' supply pins on no net in run r05, so they are connected
+# before they are marked.
+global_connect
 foreach inst $omr_clock::trunk {
+  foreach supply {VDD VSS} {
+    if { [[$inst findITerm $supply] getNet] eq "NULL" } {
+      utl::error FLW 932 "clock_trunk: [$inst getName]/$supply is on no net"
+    }
+  }
   set_dont_touch [get_cells [$inst getName]]
 }
 

@@ -92,11 +92,16 @@ set banks_top [expr {$core_bottom + $bank_height}]
 # Guide line delays, west edge above the window banks, pins facing east
 # =============================================================================
 
+# Stacked edge to edge, the pin wires at a line delay's lower corner came
+# within M4 spacing of the macro below it (one router violation in run r05),
+# so each line delay stands a gap above the macro under it.
+set stack_gap 2.16
 set line0 [find_macro u_guide_line0*]
 set line1 [find_macro u_guide_line1*]
 lassign [macro_size $line0] line_width line_height
-put_macro $line0 $core_left $banks_top MY
-put_macro $line1 $core_left [expr {$banks_top + $line_height}] MY
+set line0_bottom [expr {$banks_top + $stack_gap}]
+put_macro $line0 $core_left $line0_bottom MY
+put_macro $line1 $core_left [expr {$line0_bottom + $line_height + $stack_gap}] MY
 
 # =============================================================================
 # Record SRAM, north edge, pins facing east toward the taps
