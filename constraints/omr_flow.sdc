@@ -117,3 +117,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan_en switches only in shift, where the APB registers run on clk through
+# the test clock mux and its paths to them are timed as clk to clk above. In
+# functional mode it is held at 0. Its paths into the pclk capture of those
+# registers exist only in this merged view, and the 1.0 ns bound on them
+# cost the global route stage of run r05 about 14 minutes of repair.
+set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
