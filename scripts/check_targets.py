@@ -85,12 +85,17 @@ def gather(db_path, out_path):
                       if not shape.isVia() and shape.getTechLayer()}
             supply[net.getName()] = sorted(levels)
         elif net.getWire():
-            shape, shapes = odb.dbShape(), odb.dbWireShapeItr()
-            shapes.begin(net.getWire())
-            while shapes.next(shape):
-                if not shape.isVia():
-                    level = shape.getTechLayer().getRoutingLevel()
+            # The Python binding has no wire shape iterator: the decoder
+            # gives the layer of each path, junction and segment.
+            decoder = odb.dbWireDecoder()
+            decoder.begin(net.getWire())
+            op = decoder.next()
+            while op != odb.dbWireDecoder.END_DECODE:
+                if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT):
+                    level = decoder.getLayer().getRoutingLevel()
                     signal[level] = signal.get(level, 0) + 1
+                op = decoder.next()
 
     # Scan chains: from each scan input, through buffers, inverters and
     # lockup latches, from one scan cell's SI to the next.
@@ -342,16 +347,30 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", default=DEFAULT_DB)
     parser.add_argument("--config", default=DEFAULT_CONFIG)
+    parser.add_argument("--placed", help="placed database of the same run: utilization is judged on it, as the "
+                                         "floorplan target is set for the placed design, and the database in --db "
+                                         "only reports its own")
     arguments = parser.parse_args()
 
-    for path in (arguments.db, arguments.config):
+    for path in (arguments.db, arguments.config) + ((arguments.placed,) if arguments.placed else ()):
         if not Path(path).is_file():
             sys.exit(f"check_targets: FAIL, {path} does not exist")
     settings = read_settings(arguments.config)
     facts = read_database(arguments.db)
 
     failed = 0
-    for check in (check_utilization, check_keepouts, check_ports, check_srams, check_flavours, check_layers, check_scan):
+    if arguments.placed:
+        for passed, item, detail in check_utilization(read_database(arguments.placed), settings):
+            failed += passed is False
+            print(f"{'pass' if passed else 'FAIL':4}  {item + '/placed':28} {detail}")
+        for passed, item, detail in check_utilization(facts, settings):
+            if item == "utilization":
+                print(f"note  {item:28} {detail.split(' (')[0]} in this database, after the tree and the repairs")
+            else:
+                failed += passed is False
+                print(f"{'pass' if passed else 'FAIL':4}  {item:28} {detail}")
+    checks = (check_keepouts, check_ports, check_srams, check_flavours, check_layers, check_scan)
+    for check in checks if arguments.placed else (check_utilization,) + checks:
         for passed, item, detail in check(facts, settings):
             word = {True: "pass", False: "FAIL", None: "skip"}[passed]
             failed += passed is False

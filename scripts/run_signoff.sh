@@ -56,7 +56,7 @@ done
 
 step power_sources   power_sources
 step signoff         signoff run signoff/omr.toml -j "$jobs" --out "$out/omr" "${record[@]}"
-step targets         python3 scripts/check_targets.py --db "$results/6_final.odb" --config flow/config.mk
+step targets         python3 scripts/check_targets.py --db "$results/6_final.odb" --placed "$results/3_place.odb" --config flow/config.mk
 step slices          make --no-print-directory check-slices DB="$results/6_final.odb"
 step chains          env OMR_DB="$results/6_final.odb" openroad -no_init -no_splash -threads 1 -exit scripts/check_chains.tcl
 step scan_shift      scripts/run_scan_shift.sh "$results/6_final.odb" "$out/scan_shift"
