@@ -75,7 +75,8 @@ $(eval $(call content_sum,place,$(RESULTS)/3_3_place_gp.odb $(FLOW)/config.mk $(
 $(eval $(call content_sum,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW)/config.mk $(FLOW)/cts.mk $(CTS_HOOKS),$(STAMPS)/place.done))
 $(eval $(call content_sum,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW)/config.mk $(FLOW)/route.mk $(ROUTE_HOOKS),$(STAMPS)/cts.done))
 $(eval $(call content_sum,route,$(RESULTS)/5_1_grt.odb $(FLOW)/config.mk $(FLOW)/route.mk $(ROUTE_HOOKS),$(STAMPS)/grt.done))
-$(eval $(call content_sum,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW)/config.mk $(FLOW)/final.mk $(FLOW)/scripts/final_layer_rc.tcl,$(STAMPS)/route.done))
+ECO_INPUTS      = $(FLOW)/scripts/eco_hold.tcl constraints/omr_func.sdc constraints/omr_shift.sdc
+$(eval $(call content_sum,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW)/config.mk $(FLOW)/final.mk $(FLOW)/scripts/final_layer_rc.tcl $(ECO_INPUTS),$(STAMPS)/route.done))
 
 # =============================================================================
 # Stages
@@ -117,9 +118,24 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Hold is repaired on the routed database in each sign-off mode, one round
+# a mode (flow/scripts/eco_hold.tcl), and the last round routes the nets
+# that both touched, before the final report and the GDS. Shift goes first:
+# the nets that the first round leaves unrouted have no wire delay in the
+# second, which over-repairs there, and the functional round guards the
+# functional setup slack of what it adds.
+eco_run   = OMR_ECO_IN=$(abspath $(RESULTS))/$(2) OMR_ECO_OUT=$(abspath $(RESULTS))/$(3) \
+            OMR_ECO_SDC=$(abspath constraints/omr_$(1).sdc) OMR_ECO_MODE=$(1) OMR_ECO_ROUTE=$(4) \
+            $(ORFS) RUN_LOG_NAME_STEM=6_eco_$(1) run RUN_SCRIPT=$(abspath $(FLOW))/scripts/eco_hold.tcl
+
 final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.sum
-	$(ORFS) do-finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco_in.odb
+	$(call eco_run,shift,6_eco_in.odb,6_eco_shift.odb,0)
+	$(call eco_run,func,6_eco_shift.odb,6_1_fill.odb,1)
+	@grep -h "^eco_hold:" $(LOGS)/6_eco_shift.log $(LOGS)/6_eco_func.log
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(MAKE) --no-print-directory check-slices DB=$(RESULTS)/6_final.odb
 	touch $@

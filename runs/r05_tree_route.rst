@@ -168,3 +168,41 @@ Diagnosis and fixes for the next run:
 
 No drop figure from sign-off exists for this run, since the IR check could
 not run.
+
+Project checks on the routed database
+=====================================
+
+The project's own checks ran on the final database of this run, with the
+flow's extracted parasitics for the clock report (the steps of
+``scripts/run_signoff.sh`` other than the sign-off command, the clock report
+in both modes):
+
+======================  =====================================================
+Check                   Result
+======================  =====================================================
+slices                  pass, 1,542 sliced registers on their slots
+chains                  pass, 8 chains
+scan shift              pass, a pattern through every chain of the final
+                        netlist
+four-state              pass
+targets                 first run stopped: the script could not read routed
+                        wires (no wire shape iterator in the Python binding);
+                        after the fix it passes every item, with utilization
+                        judged on the placed database (53.12%) and 54.93%
+                        reported for the routed one
+clock, func, SS         pass: insertion 336.8 ps, skew 32.9 ps, gate
+                        imbalance 18.3 ps, port offset 14.1 ps, SRAM lead
+                        32.6 to 65.5 ps
+clock, func, FF         fail: SRAM lead 21.0 ps at u_win_prev_odd (25 ps
+                        floor); insertion 233.9 ps, skew 28.8 ps
+clock, shift, SS        fail: gate imbalance 57.7 ps, port offset 57.5 ps
+                        (the APB domain behind the test clock mux comes
+                        about 45 ps early); skew 74.4 ps
+clock, shift, FF        fail: gate imbalance 48.7 ps, port offset 48.0 ps,
+                        SRAM lead 18.6 ps
+======================  =====================================================
+
+The shift-mode misses come from the tree hooks of this run (commit
+``53fd010``); the hooks of commit ``9bbc263`` tap the test clock mux at the
+level where the APB domain meets the free flops, and met every clock figure
+in both modes on this run's placement before routing.
