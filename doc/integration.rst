@@ -226,21 +226,27 @@ netlist.
 9. Hand-off views
 =================
 
-The views handed to the chip are listed below. Every view but the slice
-placement script is written from the routed block by the final stage of the
-flow, which has not run yet, so none of them is in the repository.
+The views handed to the chip are listed below. The final stage of the flow
+(``make final``) writes the GDS, the routed netlist and the SPEF from the
+routed block into the build folder; they are rebuilt from the repository and
+not committed. The abstract and the timing models have no script yet.
 
 ======================  ====================================  ===============
 View                    Content                               Status
 ======================  ====================================  ===============
-GDS                     layout of the block                   not yet written
+GDS                     layout of the block                   built (run r06)
 LEF                     pins, blockages and supply straps     not yet written
 Liberty, SS             timing model at SS                    not yet written
 Liberty, FF             timing model at FF                    not yet written
-netlist                 routed netlist with scan chains       not yet written
-SPEF                    parasitics of the routed block        not yet written
-SDC, ``func``           constraints of the functional mode    not yet written
-SDC, ``shift``          constraints of the scan shift mode    not yet written
+netlist                 routed netlist with scan chains       built (run r06)
+SPEF                    parasitics of the routed block, the   built (run r06)
+                        flow's extraction
+SDC, ``func``           constraints of the functional mode    the sign-off
+                                                              constraints,
+                                                              ``constraints/``
+SDC, ``shift``          constraints of the scan shift mode    the sign-off
+                                                              constraints,
+                                                              ``constraints/``
 slice placement script  placement of the sliced registers,    exists
                         rerun whenever the block is placed
                         again

@@ -7,3 +7,5 @@ r04,bc3ba54,3x3,placement,55747,13736,53.0,0.8,0,-12.1,,,r02_outline.rst,8 scan 
 r05,1643dd1,3x3,placement,55963,13755,53.1,16.1,0,-11.9,,,,reload hang fix; placed database for the first tree
 r05b,53fd010,3x3,detailed route,60917,14225,55.0,-1.3,-3.6,10.0,0,1,r05_tree_route.rst,timing at global route; one M4 spacing violation at the line delay and bank edge; tree: insertion 338.6 ps and skew 26.3 ps at SS; 3925 hold buffers
 r05c,53fd010,3x3,final,60917,14225,55.0,17.2,0,-12.4,0,1,r05_tree_route.rst,extracted parasitics with the flow constraints; flow IR estimate 5.2% VDD and 5.3% VSS; GDS written after the record
+r06a,e717a86,3x3,global route,61028,14230,55.0,1.4,0,10.0,0,,r06_route.rst,line delays 2.16 um off the banks; trunk supplies connected; scan_en to pclk false path cut global-route repair from about 14 minutes to 140 s; 4015 hold buffers from the tree and global-route repairs
+r06b,e717a86,3x3,final,61028,14230,55.0,31.4,0,-9.8,0,0,r06_route.rst,detailed route 1 h 59 min with no violation; flow extraction; flow IR estimate 5.28%
