@@ -16,8 +16,9 @@ R-6, came from a further reading of the architecture and the requirements.
 Each fault held for the architecture as first written. The table gives the failing
 case, its severity, the fix and where it is now specified, and the test or run
 that covers it. Bench runs are named as the testbench names them
-(``+test=NAME``). The cover of DR-10, DR-11 and R-3 needs a clock tree, a
-routed block or sign-off timing, and none of these runs has been made yet.
+(``+test=NAME``). The cover of DR-10, DR-11 and R-3 needed a clock tree, a
+routed block or sign-off timing; runs r05 and r06 made them, and their
+outcome is given in section 3.
 
 2. Findings
 ===========
@@ -221,3 +222,26 @@ The second reading found the cases below.
        section 5.2).
      - Every bench run starts from power-up; the four-state simulation checks
        that no control output is unknown after reset.
+
+3. Covers from the routed runs
+==============================
+
+- DR-9: the SRAM clock pins lead their registers by 53.4 to 68.4 ps at SS and
+  31.7 to 45.6 ps at FF on the routed run r06 (``scripts/clock_report.tcl``),
+  within the 25 to 75 ps window. The placed count is still open: 55,984
+  placed and 61,028 after the tree and repairs (run record r06).
+- DR-10: in the functional mode the 54 clock gates sit within 10.4 ps of the
+  free flops at SS and 9.7 ps at FF, and the port registers within 19.5 and
+  22.3 ps of the mean, on the routed run r06. In shift mode the APB domain
+  behind the test clock mux comes up to 46 ps early, above the 25 and 30 ps
+  allotments; that stays open (run record r06).
+- DR-11: the first routed sign-off runs' ir check fails. Run r05 could not
+  count the trunk buffers' current; run r06 reads 5.74% on VDD and 6.21% on
+  VSS against 3%, worst toward the west edge, 24 um from the first feed
+  column. The fault stands; the grid needs feed points or straps nearer the
+  west edge (run record r06).
+- R-3: sign-off times the shift mode at SS, TT and FF with ``scan_en`` free
+  on runs r05 and r06. Setup meets at every corner; hold misses by 10.8 ps at
+  FF on 130 endpoints in run r06, on scan paths in the configuration
+  synchronizer, and the final stage's hold repair in both modes (run r07)
+  is the fix.
