@@ -173,3 +173,36 @@ met. The tree hook had placed the mux tap 18.1 ps early at the tree stage;
 after routing the APB domain's gates come 30 to 46 ps early in shift. The
 shift mode runs at 200 MHz, and its timing is judged by sign-off's slack
 check, which met setup and missed hold as listed above.
+
+Run r07: hold repair on the routed database
+===========================================
+
+``make WORK=build/r06 NUM_CORES=11 final`` at commit ``2a38260`` reran only
+the final stage of r06, since only its inputs had changed. The repair's own
+lines, from ``6_eco_shift.log`` and ``6_eco_func.log``:
+
+.. code-block:: text
+
+   eco_hold: shift  before slow   hold worst     +1.3 ps, total       +0.0 ps, setup worst   +616.6 ps
+   eco_hold: shift  before fast   hold worst    -10.8 ps, total     -524.5 ps, setup worst   +783.9 ps
+   eco_hold: shift, 703 buffers added, 1403 nets unrouted and guided again (0 new)
+   eco_hold: func   before slow   hold worst     -9.7 ps, total      -17.9 ps, setup worst    +31.4 ps
+   eco_hold: func   before fast   hold worst     -9.8 ps, total      -30.6 ps, setup worst   +264.1 ps
+   eco_hold: func, 85 buffers added, 164 nets unrouted and guided again (85 new)
+   eco_hold: func, every signal wire removed, 58722 nets to route within their guides
+       Completing 100% with 0 violations.
+   eco_hold: func   after slow   hold worst    +18.8 ps, total       +0.0 ps, setup worst    +26.4 ps
+   eco_hold: func   after fast   hold worst    +10.4 ps, total       +0.0 ps, setup worst   +263.1 ps
+
+The shift round read -10.8 ps at FF, the same as sign-off on r06. The
+functional round read about -10 ps at both corners because the nets that
+the shift round left unrouted count no wire delay there; it over-repaired
+by that much, which is why the shift round goes first. The "0 new" of the
+shift round counts nets without stored guides, and the buffers' new nets
+were found with guides already; the junction guides to each new pin were
+added either way, and the router met no missing guide.
+
+The routing pass took about 80 minutes on eleven threads and ended with no
+violation. The flow's final report then read setup +26.4 ps and hold
++8.2 ps (total 0) at 61,816 cells, and a grid drop estimate of 5.29%. The
+routed picture is ``runs/r07_route.png``.
