@@ -118,12 +118,24 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Hold is repaired on the routed database in each sign-off mode, one round
-# a mode (flow/scripts/eco_hold.tcl), and the last round routes the nets
-# that both touched, before the final report and the GDS. Shift goes first:
-# the nets that the first round leaves unrouted have no wire delay in the
-# second, which over-repairs there, and the functional round guards the
-# functional setup slack of what it adds.
+# With HOLD_ECO=1, hold is repaired on the routed database in each sign-off
+# mode, one round a mode (flow/scripts/eco_hold.tcl), and the last round
+# routes the block again, before the final report and the GDS. Shift goes
+# first: the nets that the first round leaves unrouted have no wire delay in
+# the second, which over-repairs there, and the functional round guards the
+# functional setup slack of what it adds. It is off by default: in run r07
+# it met hold at sign-off, but the block routed again in its session lost
+# the router's patch shapes and failed sign-off's routing and drc checks.
+HOLD_ECO ?= 0
+$(STAMPS)/final.sum: private SETTINGS += HOLD_ECO=$(HOLD_ECO)
+ifeq ($(HOLD_ECO),1)
+ECO_STEPS = cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco_in.odb && \
+            $(call eco_run,shift,6_eco_in.odb,6_eco_shift.odb,0) && \
+            $(call eco_run,func,6_eco_shift.odb,6_1_fill.odb,1) && \
+            grep -h "^eco_hold:" $(LOGS)/6_eco_shift.log $(LOGS)/6_eco_func.log
+else
+ECO_STEPS = @echo "final: no hold repair on the routed database (HOLD_ECO=0)"
+endif
 eco_run   = OMR_ECO_IN=$(abspath $(RESULTS))/$(2) OMR_ECO_OUT=$(abspath $(RESULTS))/$(3) \
             OMR_ECO_SDC=$(abspath constraints/omr_$(1).sdc) OMR_ECO_MODE=$(1) OMR_ECO_ROUTE=$(4) \
             $(ORFS) RUN_LOG_NAME_STEM=6_eco_$(1) run RUN_SCRIPT=$(abspath $(FLOW))/scripts/eco_hold.tcl
@@ -131,10 +143,7 @@ eco_run   = OMR_ECO_IN=$(abspath $(RESULTS))/$(2) OMR_ECO_OUT=$(abspath $(RESULT
 final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.sum
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
-	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco_in.odb
-	$(call eco_run,shift,6_eco_in.odb,6_eco_shift.odb,0)
-	$(call eco_run,func,6_eco_shift.odb,6_1_fill.odb,1)
-	@grep -h "^eco_hold:" $(LOGS)/6_eco_shift.log $(LOGS)/6_eco_func.log
+	$(ECO_STEPS)
 	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(MAKE) --no-print-directory check-slices DB=$(RESULTS)/6_final.odb

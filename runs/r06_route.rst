@@ -202,7 +202,48 @@ shift round counts nets without stored guides, and the buffers' new nets
 were found with guides already; the junction guides to each new pin were
 added either way, and the router met no missing guide.
 
-The routing pass took about 80 minutes on eleven threads and ended with no
+The routing pass took about 90 minutes on eleven threads, pin access
+included, and ended with no
 violation. The flow's final report then read setup +26.4 ps and hold
 +8.2 ps (total 0) at 61,816 cells, and a grid drop estimate of 5.29%. The
 routed picture is ``runs/r07_route.png``.
+
+Whole sign-off run of r07
+=========================
+
+``signoff run signoff/omr.toml -j 12 --out build/signoff/r07`` on the final
+database of r07, both modes at SS, TT and FF, 26 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL omr (not signed off): 23 passed; failed: routing, drc, lvs, slack; open: ir
+   figures: ... setup_slack_ns=0.026385 hold_slack_ns=0.0085 ...
+
+Hold met in both modes at every corner: slack failed only on its pending
+row, which had nothing left to fail (worst hold +8.5 ps, setup +26.4 ps).
+Bench, gatesim, equiv, crossings, structure, grid, electrical, clocks and
+the rest passed, and the drop was unchanged (5.74% and 6.21%). But the block
+routed again in the repair's session fails the layout checks:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 444 ...   (M3 2903, M4 492, M5 14, M6 3)
+   fail rules/Min_Area/M2: 14470 ...       (M3 799, M4 643, M5 204)
+   fail rule/V1.M2.EN.2: 18729 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+   fail rule/M3.S.6: 1026 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS:
+        on M2 at 98.616 79.875 um, on M2 at 70.674 115.137 um, ...
+
+The detailed router had reported no violation. The DEF of r06 holds 90,971
+RECT patch shapes and that of r07 only 351, so the router's patches (minimum
+area, via enclosure) were not kept in the repair's session; the seven
+missing GDS shapes are 3 nm M2 segments with a zero end extension, such as
+``NEW M2 ( 98505 79875 ) ( 98610 * ) ( 98613 * 0 )`` on net4313. Why the
+patches were not written there has not been found; the same router options
+as the flow's routing stage were given.
+
+The repair therefore stays behind ``HOLD_ECO=1`` and is off by default, so
+that ``make final`` builds the r06 layout, whose sign-off record is
+``runs/signoff.csv``. The next attempt should repair hold inside the flow's
+own routing session (a hook after detailed routing, as the flow's antenna
+loop does), so that the router keeps its state and its patches.

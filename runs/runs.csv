@@ -9,4 +9,4 @@ r05b,53fd010,3x3,detailed route,60917,14225,55.0,-1.3,-3.6,10.0,0,1,r05_tree_rou
 r05c,53fd010,3x3,final,60917,14225,55.0,17.2,0,-12.4,0,1,r05_tree_route.rst,extracted parasitics with the flow constraints; flow IR estimate 5.2% VDD and 5.3% VSS; GDS written after the record
 r06a,e717a86,3x3,global route,61028,14230,55.0,1.4,0,10.0,0,,r06_route.rst,line delays 2.16 um off the banks; trunk supplies connected; scan_en to pclk false path cut global-route repair from about 14 minutes to 140 s; 4015 hold buffers from the tree and global-route repairs
 r06b,e717a86,3x3,final,61028,14230,55.0,31.4,0,-9.8,0,0,r06_route.rst,detailed route 1 h 59 min with no violation; flow extraction; flow IR estimate 5.28%
-r07,2a38260,3x3,final,61816,14287,55.2,26.4,0,8.2,,0,r06_route.rst,final stage of r06 again with the hold repair: 703 buffers in shift and 85 in func on the routed database and the block routed again (0 violations); flow extraction; flow IR estimate 5.29%
+r07,2a38260,3x3,final,61816,14287,55.2,26.4,0,8.2,,0,r06_route.rst,final stage of r06 again with the hold repair: 703 buffers in shift and 85 in func and the block routed again; sign-off hold +8.5 ps but routing (14470 M2 min-area) and drc fail: the router patches were lost; flow IR estimate 5.29%

@@ -250,6 +250,11 @@ if { !$route } {
 # Route again within the guides, fill, connect supplies
 # =============================================================================
 
+# In run r07 the block routed here met hold at sign-off, but the router's
+# patch shapes (minimum area, via enclosure) were not kept: sign-off's
+# routing and drc checks failed. The Makefile runs this stage only with
+# HOLD_ECO=1 until that is solved.
+#
 # The detailed router's first pass rips up and routes every net again, and
 # with the old wires in place it met them as obstacles (run r05, a trial of
 # this script: 543,866 violations 30% into that pass). So every signal wire
