@@ -122,7 +122,18 @@ Grid and routing failed only on their pending rows, whose misses are gone:
         omr:routing:rules/Metal_Spacing/M4: remove the row
 
 Both rows are removed. The trunk buffers' supplies are connected and the
-M4 spacing violation at the line delay is gone. The other misses:
+M4 spacing violation at the line delay is gone. With the rows removed,
+``signoff run signoff/omr.toml --only grid,routing,slack,ir -j 8 --record``
+on the same database gave:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 119 s
+   OPEN  slack        42 of 45 items passed, 221 s
+   OPEN  ir           0 of 2 items passed, 572 s
+   PASS  routing      6 of 6 items passed, 646 s
+
+The recorded figures did not change. The other misses:
 
 .. code-block:: text
 
