@@ -40,6 +40,11 @@ export OMR_BALANCE_BUFFER     = BUFx2_ASAP7_75t_SL
 export OMR_BALANCE_BUFFER_PS  = 22
 export OMR_TAP_BUFFER         = BUFx12_ASAP7_75t_SL
 
+# A tap's wire from head to foot gets a repeater at this spacing. Run r12's
+# test clock mux leg ran 125 um unbuffered and its estimate was 16 ps slower
+# at SS than the routed wire.
+export OMR_TAP_REPEAT_UM      = 40
+
 # =============================================================================
 # Repair
 # =============================================================================

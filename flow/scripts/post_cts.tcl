@@ -3,6 +3,7 @@
 # =============================================================================
 
 set omr_clock::buffer_count 0
+set omr_clock::buffer_serial 0
 
 # clock_trunk.tcl moved clk to the tap point for the tree builder
 read_sdc $::env(OMR_CTS_SDC)
@@ -75,6 +76,9 @@ proc omr_clock::buffer_before { iterm name cell } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $master $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 944 "post_cts: cannot create $name"
+  }
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   lassign [$iterm getAvgXY] found x y
@@ -88,10 +92,15 @@ proc omr_clock::buffer_before { iterm name cell } {
   return $inst
 }
 
+# Names come from a serial of their own, since the test clock mux leg also
+# removes balance buffers.
 proc omr_clock::new_buffer { iterm } {
   variable buffer_count
-  buffer_before $iterm omr_clock_balance_$buffer_count $::env(OMR_BALANCE_BUFFER)
+  variable buffer_serial
+  set inst [buffer_before $iterm omr_clock_balance_$buffer_serial $::env(OMR_BALANCE_BUFFER)]
+  incr buffer_serial
   incr buffer_count
+  return $inst
 }
 
 # Every flop by domain ("port" below the tap point, or the test clock mux)
@@ -424,34 +433,239 @@ for {set round 1} {$round <= 2} {incr round} {
 # =============================================================================
 
 # In test mode the whole APB domain runs on clk behind the mux's clk leg,
-# and it is judged against every flop on clk. Its mean arrival is brought
-# to the mean of the free flops below the port by balance buffers on that
-# leg, which the functional mode does not see. Run r06 left it 18 ps early
-# here and 37 ps early once routed.
-set_case_analysis 1 [get_ports test_mode]
-set apb_pins {}
-foreach pin [all_registers -clock pclk -clock_pins] {
-  if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
-    lappend apb_pins [sta::sta_to_db_pin $pin]
+# and the clock report judges its groups (free flops and each clock gate)
+# against every flop on clk, at SS and at FF. Run r12 left its gates 25 ps
+# early at SS and 31 ps early at FF once routed, for two causes measured on
+# that run:
+# - The head sat at the trunk's first buffer and drove 125 um of wire to
+#   the foot unbuffered. Estimated on M5, that wire and the slew it gave the
+#   next buffer took 48.7 ps at SS; routed, 80 um of it on M6, 32.4 ps. Here
+#   the leg gets a repeater every OMR_TAP_REPEAT_UM, where the estimate
+#   holds.
+# - The leg was balanced at SS only. The mux (an LVT cell) and the compact
+#   APB tree speed up more at FF than the core tree, whose trunk is mostly
+#   wire: with the same wires the domain came 11 ps earlier at FF than at
+#   SS. Here the leg is balanced at both corners at once. With both loaded,
+#   a pin's late arrival is the SS one and its early arrival the FF one.
+#
+# Each level of the branch that arrives ahead of the tap's target is tried
+# for the head, with its repeaters and no balance buffer. The level that needs the fewest balance buffers to come
+# level is kept, and there the count of balance buffers, and the flavour of
+# the last one (SLVT, LVT, RVT steps), is chosen that brings the worst APB
+# group closest to the free flops below the port at the worse corner.
+
+# Flops of the APB domain by group: "free" or the clock gate's name
+proc omr_clock::apb_groups { } {
+  set groups {}
+  foreach pin [all_registers -clock pclk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set top [lindex [ancestry $iterm] end 1]
+    set group [expr {$top ne "NULL" && [is_gate $top] ? [$top getName] : "free"}]
+    dict lappend groups $group $iterm
+  }
+  return $groups
+}
+
+# Offsets of every APB group from the free flops below the port, at SS
+# (late arrivals) and FF (early arrivals), after a new estimate
+proc omr_clock::leg_offsets { groups } {
+  variable free_pins
+  estimate_parasitics -placement
+  set offsets {}
+  foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+    set times {}
+    foreach iterm $free_pins {
+      lappend times [get_property [sta_pin $iterm] $property]
+    }
+    set reference [mean $times]
+    dict for {group pins} $groups {
+      set times {}
+      foreach iterm $pins {
+        lappend times [get_property [sta_pin $iterm] $property]
+      }
+      dict set offsets $corner $group [expr {[mean $times] - $reference}]
+    }
+  }
+  return $offsets
+}
+
+# Worst offset of any group at either corner, and the middle of the groups
+# averaged over the corners (negative: the domain is early)
+proc omr_clock::leg_error { offsets } {
+  set worst 0.0
+  set middles {}
+  dict for {corner groups} $offsets {
+    set values [dict values $groups]
+    foreach value $values {
+      set worst [expr {max($worst, abs($value))}]
+    }
+    lappend middles [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  return [list $worst [mean $middles]]
+}
+
+# Every buffer between the head and the foot goes, the foot hangs on the
+# head again.
+proc omr_clock::clear_leg { head foot } {
+  variable buffer_count
+  set block [ord::get_db_block]
+  set input [$foot findITerm A]
+  set head_net [[$head findITerm Y] getNet]
+  while { [$input getNet] ne $head_net } {
+    set net [$input getNet]
+    set inst [[$net getFirstOutput] getInst]
+    if { [string match omr_clock_balance_* [$inst getName]] } {
+      incr buffer_count -1
+    }
+    set upstream [[$inst findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
   }
 }
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  omr_clock::survey
-  set apb_times {}
-  foreach iterm $apb_pins {
-    lappend apb_times [omr_clock::arrival $iterm]
-  }
-  set shift_offset [expr {[omr_clock::mean $apb_times] - [dict get $omr_clock::free_means port]}]
-  puts [format "post_cts: shift, APB domain %+6.1f ps from the free flops below the port" $shift_offset]
-  if { $shift_offset > -0.5 * $::env(OMR_BALANCE_BUFFER_PS) } {
-    break
-  }
-  foreach tap $taps {
-    lassign $tap name pin head branch target
-    if { [dict exists $omr_clock::muxes $name] } {
-      omr_clock::new_buffer [omr_clock::foot_input $head]
+
+# Repeaters from the head to the foot, one every OMR_TAP_REPEAT_UM along the
+# path up or down first, then across, each moved on past any macro
+proc omr_clock::repeat_leg { head foot name } {
+  lassign [[$head findITerm Y] getAvgXY] found x0 y0
+  lassign [[$foot findITerm A] getAvgXY] found x1 y1
+  set path [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+                 [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+  lassign $path x0 y0 x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(0, int(ceil($length / $::env(OMR_TAP_REPEAT_UM))) - 1)}]
+  set boxes [macro_boxes 1.5]
+  # From the foot back to the head, each new repeater ahead of the last
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set s [expr {$length * $k / ($count + 1)}]
+    lassign [along $path $s] x y
+    while { [blocked $x $y $boxes] && $s < $length } {
+      set s [expr {min($length, $s + 1.0)}]
+      lassign [along $path $s] x y
     }
+    set load [foot_input $head]
+    set inst [buffer_before $load ${name}_repeat_$k $::env(OMR_TAP_BUFFER)]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
+  return $count
+}
+
+# Balance buffers ahead of the foot: count in all, the one next to the foot
+# in the given flavour
+proc omr_clock::set_leg_balance { foot count flavour } {
+  variable buffer_count
+  set input [$foot findITerm A]
+  set present 0
+  set net [$input getNet]
+  while { [string match omr_clock_balance_* [[[$net getFirstOutput] getInst] getName]] } {
+    incr present
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  for {} {$present > $count} {incr present -1} {
+    set net [$input getNet]
+    set inst [[$net getFirstOutput] getInst]
+    set upstream [[$inst findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr buffer_count -1
+  }
+  for {} {$present < $count} {incr present} {
+    new_buffer $input
+  }
+  if { $count > 0 } {
+    set last [[[$input getNet] getFirstOutput] getInst]
+    $last swapMaster [[ord::get_db] findMaster \
+      [regsub {_[A-Z]+$} $::env(OMR_BALANCE_BUFFER) _$flavour]]
+  }
+}
+
+set_case_analysis 1 [get_ports test_mode]
+set apb_groups [omr_clock::apb_groups]
+set step $::env(OMR_BALANCE_BUFFER_PS)
+foreach tap $taps {
+  lassign $tap name pin head branch target
+  if { ![dict exists $omr_clock::muxes $name] } {
+    continue
+  }
+  set mux_input [dict get $omr_clock::muxes $name]
+  set foot [[[$mux_input getNet] getFirstOutput] getInst]
+
+  # Levels: each is costed as in tap_levels, by what is left once balance
+  # buffers have made up for an early level, plus one ps a buffer. A buffer
+  # is counted at 0.8 of its SS delay, its mean over the two corners.
+  set prefix [regsub {_head$} [$head getName] ""]
+  set best_level ""
+  set best_cost 1e9
+  foreach net $branch {
+    if { [omr_clock::arrival [$net getFirstOutput]] >= $target } {
+      continue
+    }
+    omr_clock::clear_leg $head $foot
+    omr_clock::place_tap $head $net
+    set repeaters [omr_clock::repeat_leg $head $foot $prefix]
+    lassign [omr_clock::leg_error [omr_clock::leg_offsets $apb_groups]] worst middle
+    set count [expr {max(0, round(-$middle / (0.8 * $step)))}]
+    set cost [expr {abs($middle + $count * 0.8 * $step) + $count}]
+    puts [format "post_cts: shift leg from %-32s %d repeaters, middle %+6.1f ps, worst %5.1f ps, cost %.1f" \
+      [$net getName] $repeaters $middle $worst $cost]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best_level $net
+    }
+  }
+  if { $best_level eq "" } {
+    utl::error FLW 943 "post_cts: no level of the branch for the test clock mux leg"
+  }
+  omr_clock::clear_leg $head $foot
+  omr_clock::place_tap $head $best_level
+  omr_clock::repeat_leg $head $foot $prefix
+
+  # Balance buffers: counts up from none until the worst offset grows, then
+  # the last one in each slower flavour at the best count and one below
+  set trials {}
+  set best {1e9 0 SL}
+  for {set count 0} {$count <= 12} {incr count} {
+    omr_clock::set_leg_balance $foot $count SL
+    set worst [lindex [omr_clock::leg_error [omr_clock::leg_offsets $apb_groups]] 0]
+    lappend trials [list $worst $count SL]
+    if { $worst < [lindex $best 0] } {
+      set best [list $worst $count SL]
+    } elseif { $count > [lindex $best 1] + 1 } {
+      break
+    }
+  }
+  set coarse [lindex $best 1]
+  foreach count [list [expr {$coarse - 1}] $coarse] {
+    if { $count < 1 } {
+      continue
+    }
+    foreach flavour {L R} {
+      omr_clock::set_leg_balance $foot $count $flavour
+      set worst [lindex [omr_clock::leg_error [omr_clock::leg_offsets $apb_groups]] 0]
+      lappend trials [list $worst $count $flavour]
+      if { $worst < [lindex $best 0] } {
+        set best [list $worst $count $flavour]
+      }
+    }
+  }
+  foreach trial $trials {
+    puts [format "post_cts: shift leg, %2d balance buffers, last one %-2s: worst group %5.1f ps" \
+      [lindex $trial 1] [lindex $trial 2] [lindex $trial 0]]
+  }
+  lassign $best worst count flavour
+  omr_clock::set_leg_balance $foot $count $flavour
+  set offsets [omr_clock::leg_offsets $apb_groups]
+  dict for {corner groups} $offsets {
+    set values [dict values $groups]
+    puts [format "post_cts: shift leg from %s, %d balance buffers (last %s), APB groups %+6.1f to %+6.1f ps at %s" \
+      [$best_level getName] $count $flavour [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [string toupper $corner]]
   }
 }
 unset_case_analysis [get_ports test_mode]
@@ -468,8 +682,13 @@ detailed_placement
 estimate_parasitics -placement
 omr_clock::survey
 
+# The test clock mux leg is aimed at both corners, not at its SS target, and
+# reports itself above.
 foreach tap $taps {
   lassign $tap name pin head branch target
+  if { [dict exists $omr_clock::muxes $name] } {
+    continue
+  }
   puts [format "post_cts: %-28s from %-36s %+6.1f ps off its target" $name \
     [[[$head findITerm A] getNet] getName] [expr {[omr_clock::arrival $pin] - $target}]]
 }
