@@ -44,7 +44,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 SETTINGS     = $(FLOW_VARIANT) $(DONT_USE) $(ORFS_ARGS)
 
-.PHONY: all synth floorplan place cts grt route final ci ci-function ci-flow ci-place check-slices clock-report picture signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route final ci ci-function ci-flow ci-place check-slices clock-report clock-leg picture signoff clean FORCE
 all: final
 
 # =============================================================================
@@ -185,6 +185,18 @@ clock-report:
 	  OMR_DB=$(abspath $(CLOCK_DB)) OMR_SDC=$(CURDIR)/constraints/omr_$$mode.sdc \
 	  OMR_CORNER=$$corner $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || exit 1; \
 	done; done
+
+# The test clock mux leg in the shift mode and the APB groups against the
+# core's free flops, at both corners (scripts/clock_leg.tcl). With
+# LEG_PARASITICS=placement or global_routing the wires are estimated.
+LEG_DB         ?= $(RESULTS)/6_final.odb
+LEG_PARASITICS ?= spef
+clock-leg:
+	for corner in slow fast; do \
+	  OMR_DB=$(abspath $(LEG_DB)) OMR_CORNER=$$corner OMR_PARASITICS=$(LEG_PARASITICS) \
+	  OMR_SPEF=$(abspath $(LEG_DB:.odb=.spef)) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_leg.tcl | grep "^clock_leg:" || exit 1; \
+	done
 
 # Layout picture of a database, as committed to runs/
 PICTURE_VIEW ?= placement
