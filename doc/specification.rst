@@ -592,9 +592,13 @@ built, about 50 ps ahead of their registers, which covers the SRAMs' 50 ps
 input hold without buffers.
 
 In test mode the APB domain runs on ``clk`` through the clk leg of the test
-clock mux. That leg gets its own tap on the tree, and balance buffers on it
-bring the mean arrival of the APB domain to that of the free core flops in
-test mode. The functional mode does not see them. The tree is timed with its
+clock mux. That leg gets its own tap on the tree, with a repeater at least
+every 40 um from the tap to the mux, and balance buffers on it bring the APB
+domain's groups (its free flops and the flops of each clock gate) level with
+the free core flops in test mode, at SS and at FF together: the leg's count
+and flavour of balance buffers are those that leave the worst group nearest
+to the free core flops at the worse of the two corners. The functional mode
+does not see them. The tree is timed with its
 wires on M5, and clock nets are routed on M4 to M7, whose resistance per um
 is at most that of M5.
 
