@@ -118,10 +118,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# With HOLD_ECO=1, hold is repaired on the routed database in each sign-off
-# mode, one round a mode (flow/scripts/eco_hold.tcl), and the last round
-# routes the nets that the repair touched, before the final report and the
-# GDS. Shift goes first: the nets that the first round leaves unrouted have
+# Hold is repaired on the routed database (HOLD_ECO=1, the default; 0 skips
+# it) in each sign-off mode, one round a mode (flow/scripts/eco_hold.tcl),
+# and the last round routes the nets that the repair touched, before the
+# final report and the GDS. Shift goes first: the nets that the first round leaves unrouted have
 # no wire delay in the second, which over-repairs there, and the functional
 # round guards the functional setup slack of what it adds.
 #
@@ -129,7 +129,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 # because extract_parasitics drops the router's patch shapes from every wire
 # it reads (run r07 lost them so). The repair session reads that SPEF, and
 # the figures after the repair come from sessions that write nothing.
-HOLD_ECO ?= 0
+#
+# On run r13's routed database it added 381 buffers (319 in shift, 62 in
+# func), its route of the 846 touched nets ended clean at the fifth
+# iteration, the DEF kept its patches (89,477 rectangles against 89,142),
+# and sign-off's routing, drc and slack checks passed, hold +6.1 ps worst
+# (shift FF) against +0.8 ps before.
+HOLD_ECO ?= 1
 $(STAMPS)/final.sum: private SETTINGS += HOLD_ECO=$(HOLD_ECO)
 ifeq ($(HOLD_ECO),1)
 ECO_STEPS = cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco_in.odb && \
