@@ -51,9 +51,10 @@ export OMR_TAP_REPEAT_UM      = 40
 
 # Port budgets follow the tree, so the hook repairs once the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired to this margin after the tree and after global route.
-# Sign-off extraction reads hold up to 11 ps worse than the global-route
-# estimate: at 10 ps, run r14 met hold in the flow and missed it at sign-off
-# by 0.9 ps in shift at FF (apb_wdata[7] to u_apb_regs write_data_q[7]),
-# and runs r12 and r14 kept 0.8 to 3.1 ps elsewhere.
-export HOLD_SLACK_MARGIN      = 16
+# Hold is repaired to this margin after the tree and after global route,
+# with estimated wires. Sign-off extraction reads hold up to 11 ps worse, and
+# the final stage repairs what is left on the routed database with that
+# extraction (HOLD_ECO). A margin of 16 ps here (run r15) took the repair
+# buffers from 1,591 to 3,655, 1,442 of them on scan inputs, and setup from
+# +19.0 to +7.7 ps, for hold of +2.5 ps at sign-off.
+export HOLD_SLACK_MARGIN      = 10
