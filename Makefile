@@ -134,7 +134,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 # func), its route of the 846 touched nets ended clean at the fifth
 # iteration, the DEF kept its patches (89,477 rectangles against 89,142),
 # and sign-off's routing, drc and slack checks passed, hold +6.1 ps worst
-# (shift FF) against +0.8 ps before.
+# (shift FF) against +0.8 ps before. The repairs after the tree and global
+# route keep their margin of 10 ps (flow/cts.mk): at 16 ps (run r15) they
+# added 3,655 hold buffers against 1,591, 1,442 of them on scan inputs, and
+# cost 11 ps of setup, for +2.5 ps of hold at sign-off.
 HOLD_ECO ?= 1
 $(STAMPS)/final.sum: private SETTINGS += HOLD_ECO=$(HOLD_ECO)
 ifeq ($(HOLD_ECO),1)

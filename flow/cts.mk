@@ -51,10 +51,4 @@ export OMR_TAP_REPEAT_UM      = 40
 
 # Port budgets follow the tree, so the hook repairs once the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired to this margin after the tree and after global route,
-# with estimated wires. Sign-off extraction reads hold up to 11 ps worse, and
-# the final stage repairs what is left on the routed database with that
-# extraction (HOLD_ECO). A margin of 16 ps here (run r15) took the repair
-# buffers from 1,591 to 3,655, 1,442 of them on scan inputs, and setup from
-# +19.0 to +7.7 ps, for hold of +2.5 ps at sign-off.
 export HOLD_SLACK_MARGIN      = 10
