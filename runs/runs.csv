@@ -16,3 +16,9 @@ r09,5aafbe2,3x3,detailed route,,,,,,,0,9,r12_route.rst,same placement and global
 r10,2700717,3x3,final,54960,7409.5,54.3,27.2,0,2.0,0,0,r12_route.rst,trunk rule double width on M5 to M7 only: detailed route clean at iteration 6 in 35 min; sign-off equiv failed on 2 registers (restitch moved a functional buffer) and the workload failed at gate level; drc lvs routing clocks pass
 r11,419d667,3x3,final,54956,7409.1,54.3,28.2,0,1.8,0,0,r12_route.rst,restitch moves only the scan_out path buffers; whole sign-off: 26 checks pass and crossings fails (chains 1 to 3 end on pclk flops); drop 1.74%; 1705 hold buffers (673 port 227 scan 805 functional); shift FF clock gate imbalance 30.2 ps
 r12,7a02411,3x3,final,54957,7409.2,54.3,21.0,0,0.8,0,0,r12_route.rst,restitch puts the APB run at the head of every chain; whole sign-off SIGNOFF PASS (27 checks); drop 1.19% VDD 1.74% VSS; 1706 hold buffers (667 port 227 scan 812 functional); shift FF clock gate imbalance 30.8 ps against 25 (project clock report)
+r13,ccca1e0,3x3,final,54957,7409.2,54.3,21.0,0,0.8,0,0,r17_route.rst,clean build of the release 1.0 commit from an empty build folder in 71 min: every stage database and the final netlist identical to run r12's; whole sign-off SIGNOFF PASS (27 checks); shift FF clock gate imbalance 30.8 ps against 25 (project clock report) as in r12
+r13e,ccca1e0,3x3,final,,,,21.0,0,6.1,0,0,r17_route.rst,routed-database hold repair (make final HOLD_ECO=1) on a copy of run r13: 381 buffers; route of 846 nets clean at iteration 5; patches kept (89477 rectangles against 89142); sign-off routing drc and slack pass (hold +6.1 ps shift FF and +11.8 ps func FF)
+r14,dff39c0,3x3,final,54841,7401.3,54.3,19.0,0,-0.9,0,0,r17_route.rst,clean build; test clock mux leg with repeaters and balanced at SS and FF: every project check passes (shift clock gates 23.1 ps SS and 10.5 ps FF); whole sign-off fails slack only: hold -0.9 ps in shift at FF on apb_wdata[7] to u_apb_regs write_data_q[7]; 1591 hold buffers
+r15,a1f2a7a,3x3,final,56908,7551.9,54.8,7.7,0,2.5,0,0,r17_route.rst,clean build with a 16 ps hold margin after the tree and global route: whole sign-off SIGNOFF PASS (27 checks) and every project check passes; 3655 hold buffers (1442 on scan inputs) and setup +7.7 ps; margin returned to 10 ps
+r16,f09c486,3x3,final,,,,,,,,,r17_route.rst,routed-database hold repair on a copy of run r15; stopped during its route once run r17 was chosen
+r17,7f91b71,3x3,final,55213,7428.4,54.4,18.6,0,10.4,0,0,r17_route.rst,run r14 to detailed route (same stage inputs by content) and the final stage of 7f91b71 with the routed-database hold repair on by default (372 buffers; route clean at iteration 5): whole sign-off SIGNOFF PASS (27 checks) and every project check passes; 1963 hold buffers (823 port 292 scan 848 functional); shift clock gates 23.2 ps SS and 10.6 ps FF; shift SS insertion 349.4 ps

@@ -2,16 +2,16 @@ name,figure,value
 omr,bench_cycles,17753
 omr,bench_mask_latency_cycles,15
 omr,bench_pixels_per_kcycle,994.5
-omr,cell_area_um2,7409.25
+omr,cell_area_um2,7428.41
 omr,core_area_um2,25895.2
 omr,die_area_um2,26595.1
 omr,excepted_endpoints,316
 omr,exceptions,10
-omr,hold_slack_ns,0.000758
+omr,hold_slack_ns,0.010362
 omr,max_delays_ns,1
 omr,period_ns,1
-omr,power_mw,57.5739
-omr,setup_slack_ns,0.020971
+omr,power_mw,57.6115
+omr,setup_slack_ns,0.018593
 omr,synth_cells,53569
 omr,timed_endpoints,32365
-omr,wire_length_um,287106
+omr,wire_length_um,287640
