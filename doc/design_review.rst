@@ -227,33 +227,33 @@ The second reading found the cases below.
 3. Covers from the routed runs
 ==============================
 
-- DR-9: the SRAM clock pins lead their registers by 48.8 to 64.4 ps at SS and
-  29.0 to 42.8 ps at FF on the routed run r12 (``scripts/clock_report.tcl``),
+- DR-9: the SRAM clock pins lead their registers by 49.2 to 64.9 ps at SS and
+  28.6 to 42.7 ps at FF on the routed run r17 (``scripts/clock_report.tcl``),
   within the 25 to 75 ps window. The placed count is 55,971 against the
   measured split of about 55,750 (Sechelt-OMR block specification, section
   8.1, and finding C-5).
-- DR-10: in the functional mode the 54 clock gates sit within 10.7 ps of the
-  free flops at SS and 11.6 ps at FF, and the port registers within 12.6 and
-  14.4 ps of the mean, on the routed run r12. In shift mode the APB domain
-  behind the test clock mux comes 24.9 ps (SS) and 30.8 ps (FF) early at its
-  clock gates, so the 25 ps allotment is missed at FF and stays open (run
-  record r12, finding C-2).
-- DR-11: sign-off's ir check passes on run r12, with 1.19% on VDD and 1.74%
+- DR-10: in the functional mode the 54 clock gates sit within 11.1 ps of the
+  free flops at SS and 10.7 ps at FF, and the port registers within 12.0 and
+  14.0 ps of the mean, on the routed run r17. In shift mode, over every flop
+  on ``clk``, the clock gates sit within 23.2 ps (SS) and 10.6 ps (FF) and
+  the port registers within 25.5 and 15.3 ps, so every allotment is met
+  (run record r17, findings C-2 and C-10).
+- DR-11: sign-off's ir check passes on run r17, with 1.19% on VDD and 1.74%
   on VSS against 3%, after the grid was redrawn (finding C-4). Runs r05 and
   r06 had failed it (5.74% and 6.21% on r06).
 - R-3: sign-off times the shift mode at SS, TT and FF with ``scan_en`` free.
-  On run r12 setup and hold meet at every corner, hold by 0.8 ps at FF. Run
+  On run r17 setup and hold meet at every corner, hold by 10.4 ps at FF. Run
   r06 missed hold by 10.8 ps at FF on 130 endpoints, and the fixes are those
-  of findings C-2 and C-3.
+  of findings C-2, C-3, C-10 and C-11.
 
 4. Findings from the routed runs
 ================================
 
 A reading of the routed runs r05 to r07, their scripts and their records
-found faults C-1 to C-6 in the implementation, and runs r09 to r11 found
-C-7 to C-9. Each was fixed at its cause, C-1 to C-6 ahead of run r08 and
-C-7 to C-9 ahead of the run that covers it, and the cover is the run or
-check named with it.
+found faults C-1 to C-6 in the implementation, runs r09 to r11 found C-7 to
+C-9, and runs r12 to r15 found C-10 and C-11. Each was fixed at its cause,
+C-1 to C-6 ahead of run r08 and the others ahead of the run that covers it,
+and the cover is the run or check named with it.
 
 .. list-table::
    :header-rows: 1
@@ -273,13 +273,15 @@ check named with it.
      - serious
      - Extraction must run in a process of its own that writes SPEF only,
        and the touched nets are then routed again within the routed block.
-       The repair script in that form is not yet part of the flow.
+       The repair in that form is part of the default final stage.
      - The cause is confirmed on the r06 database: 90,625 patch lines in its
        DEF, 5 after one extraction in the same session and after reading that
-       database back, and 90,625 in a session that only reads a SPEF. No
-       repaired database has yet passed sign-off's routing and drc checks, so
-       the repair stays off by default. Run r12 meets hold without it (run
-       record r12).
+       database back, and 90,625 in a session that only reads a SPEF. On a
+       copy of run r13 (run r13e) the repair added 381 buffers, routed the
+       touched nets clean, kept the patches (89,477 rectangles against
+       89,142), and sign-off's routing, drc and slack checks passed. It is
+       part of the default final stage since, and run r17 passes the whole
+       sign-off with it (run record r17).
    * - C-2
      - In shift the APB domain behind the test clock mux arrived up to 47 ps
        early on run r06, and the hold misses of shift at FF sat where a chain
@@ -289,11 +291,11 @@ check named with it.
        route on the layers that the tree was timed with, and each chain
        passes between the branches at most once (Sechelt-OMR block
        specification, sections 8.6 and 9).
-     - Run r12, routed: sign-off hold in shift +0.8 ps at FF and +15.1 ps at
-       SS, 4 passes between branches in all chains, skew over every flop on
-       clk 40.4 and 46.2 ps at SS and FF. The APB clock gates stand 30.8 ps
-       from the free flops at FF against 25 ps, which stays open (run record
-       r12).
+     - Run r17, routed: sign-off hold in shift +10.4 ps at FF, 4 passes
+       between branches in all chains, skew over every flop on clk 39.1 and
+       25.7 ps at SS and FF, and the APB clock gates within 23.2 and 10.6 ps
+       of the free flops once the leg was rebuilt (finding C-10, run record
+       r17).
    * - C-3
      - The tree and global-route repairs added 4,015 hold buffers on run r06,
        2,219 of them on scan inputs, because a hop between flops on different
@@ -304,9 +306,10 @@ check named with it.
      - Chains ordered by leaf net after the tree (Sechelt-OMR block
        specification, section 8.6), and the APB ports carry their functional
        budgets in the flow constraints too.
-     - Run r12, routed: 1,706 hold buffers, 227 on scan inputs
-       (``scripts/hold_buffers.tcl``), and sign-off hold in func +1.7 ps at
-       FF (run record r12).
+     - Run r17, routed: 1,963 hold buffers, 292 on scan inputs
+       (``scripts/hold_buffers.tcl``), 372 of them from the repair on the
+       routed database, and sign-off hold in func +10.4 ps at FF (run record
+       r17).
    * - C-4
      - Static drop 5.74% on VDD and 6.21% on VSS against 3% on run r06, mostly
        lateral spread on the sparse M8 and M9 straps and on M5 to M7 (run
@@ -315,8 +318,8 @@ check named with it.
      - M8 and M9 at the 2.0 um width limit and 6.0 um pitch, and a macro grid
        of their own for the line delays (Sechelt-OMR block specification,
        section 8.7).
-     - Sign-off's ir check on run r12: 1.19% on VDD and 1.74% on VSS (run
-       record r12).
+     - Sign-off's ir check on run r17: 1.19% on VDD and 1.74% on VSS (run
+       record r17).
    * - C-5
      - The planned size of about 49,000 placed cells was estimated for 16
        taps at 1,800 cells, and the block at the smallest allowed grid places
@@ -325,7 +328,7 @@ check named with it.
      - The planned size is the measured split at the 3x3 grid, and repair
        buffers are reported as their own figure (Sechelt-OMR block
        specification, section 8.1).
-     - Sechelt-OMR block specification, section 8.1; runs r09 to r12 place
+     - Sechelt-OMR block specification, section 8.1; runs r09 to r17 place
        55,971 cells.
    * - C-6
      - The tree was timed with its wires on M5, but routing set no clock
@@ -333,8 +336,8 @@ check named with it.
        came within 7 ps of the 350 ps cap.
      - moderate
      - Clock nets route on M4 to M7 (``flow/scripts/route_clock_layers.tcl``).
-     - Run r12, routed: insertion 337.3 ps at SS and 232.3 ps at FF, skew
-       26.0 and 25.8 ps (run record r12).
+     - Run r17, routed: insertion 337.1 ps at SS and 232.1 ps at FF, skew
+       26.6 and 25.7 ps (run record r17).
    * - C-7
      - With clock nets held to M4 and above, the trunk's double-width rule
        on M4 left rectangle-only markers at the trunk buffers' pins, where
@@ -343,8 +346,8 @@ check named with it.
      - serious
      - The trunk rule doubles the width on M5 to M7 only
        (``flow/scripts/clock_trunk.tcl``).
-     - Runs r10 to r12: detailed routing ends with no violation, and
-       sign-off's routing check passes (run record r12).
+     - Runs r10 to r17: detailed routing ends with no violation, and
+       sign-off's routing check passes (run records r12 and r17).
    * - C-8
      - The scan restitch after the tree moved the first buffer between a
        chain's old last flop and ``scan_out``. Where the placement repair
@@ -354,8 +357,8 @@ check named with it.
      - critical
      - Only the buffers whose output serves the port path alone are moved
        (``flow/scripts/scan_restitch.tcl``).
-     - Sign-off's equiv, gatesim and power checks pass on runs r11 and r12
-       (run record r12).
+     - Sign-off's equiv, gatesim and power checks pass on runs r11 to r15
+       and r17 (run records r12 and r17).
    * - C-9
      - The restitch placed each chain's two clock-domain runs by their mean
        position, so chains 1 to 3 of run r11 ended on ``pclk`` flops
@@ -366,4 +369,34 @@ check named with it.
      - The APB run heads each chain that holds APB flops and the core run
        ends it (Sechelt-OMR
        block specification, section 8.6).
-     - Sign-off's crossings check passes on run r12 (run record r12).
+     - Sign-off's crossings check passes on runs r12 to r15 and r17 (run
+       records r12 and r17).
+   * - C-10
+     - In shift the APB domain's clock gates stood 24.9 ps (SS) and 30.8 ps
+       (FF) early on run r12. The leg's head at the trunk's first buffer
+       drove 125 um of wire unbuffered, which the tree stage's estimate put
+       16 ps slower at SS than the routed wire, and the leg was balanced at
+       SS only, while the LVT mux and the compact APB tree speed up more at
+       FF than the core's trunk of wire (11 ps between the corners).
+     - moderate
+     - The leg gets a repeater at least every 40 um, and its level, balance
+       buffers and their flavour are chosen by the worst APB group at SS
+       and FF together (Sechelt-OMR block specification, section 9;
+       ``flow/scripts/post_cts.tcl``).
+     - Runs r14, r15 and r17, routed: the clock report passes in both
+       modes at both corners. On run r17 the APB clock gates stand within
+       23.2 ps (SS) and 10.6 ps (FF) of the free flops in shift (run record
+       r17).
+   * - C-11
+     - With the APB domain on time in shift, a port input into it
+       (``apb_wdata[7]`` to ``write_data_q[7]``) missed hold by 0.9 ps at
+       FF in run r14. The repairs after the tree and global route work to a
+       10 ps margin over estimated wires, and sign-off's extraction reads
+       hold up to 11 ps worse. A 16 ps margin there (run r15) met hold by
+       2.5 ps but doubled the hold buffers (3,655) and cost 11 ps of setup.
+     - moderate
+     - The hold repair on the routed database, which times with the
+       extraction that sign-off reads, is part of the default final stage
+       (finding C-1), and the earlier repairs keep their 10 ps margin.
+     - Run r17: sign-off hold +10.4 ps worst (func and shift FF), 1,963 hold
+       buffers (run record r17).
