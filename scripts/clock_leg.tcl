@@ -15,16 +15,7 @@
 # placement or global_routing the wires are estimated as in the tree stage,
 # clock nets on OMR_CLOCK_WIRE_LAYER.
 
-proc need_env { name } {
-  if { ![info exists ::env($name)] || $::env($name) eq "" } {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc mean { values } {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+source [file join [file dirname [file normalize [info script]]] clock_common.tcl]
 
 proc late { pin } {
   set time [get_property $pin arrival_max_rise]

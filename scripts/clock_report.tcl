@@ -27,16 +27,7 @@ proc figure { name value } {
   puts [format "FIGURE %s %.1f" $name $value]
 }
 
-proc need_env { name } {
-  if { ![info exists ::env($name)] || $::env($name) eq "" } {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc mean { values } {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+source [file join [file dirname [file normalize [info script]]] clock_common.tcl]
 
 # Late, early and mid arrival of the rising clock at a pin, in ps
 proc arrivals { pin } {
