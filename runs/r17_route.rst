@@ -271,6 +271,27 @@ SS) is taken at them. The drop is sign-off's, with the 81 feed points a
 rail of the feed plan and the workload's power (57.6 mW, of which 42.8 mW
 are macros).
 
+The hand-off views were written from the r17 database by ``make views
+NUM_CORES=12`` in about 4 minutes and read back by its check:
+
+::
+
+   check_views: lef: omr 163.080 x 163.080 um, 346 pins, 346 block terminals
+   check_views: liberty ss: 54 port checks compared, largest difference 3.55 ps (tolerance 5.0 ps)
+   check_views: liberty ff: 54 port checks compared, largest difference 4.76 ps (tolerance 5.0 ps)
+   check_views: gds: top cell omr 163.08 x 163.08 um, 450 LEF pin shapes found at their positions, 346 pin names in the GDS
+   check_views: PASS (lef, netlist, liberty, sdc, gds)
+
+The release run on the same database, ``signoff run signoff/omr.toml
+--release -j 10 --out build/signoff/release``, ended with the release bars
+set (``"release": true``) and the record check against the figures that the
+whole run had recorded:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS omr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 8. Not done
 ===========
 
