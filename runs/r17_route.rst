@@ -10,7 +10,7 @@ Run record r17: clean builds, test clock mux leg, routed hold repair
 1. Builds
 =========
 
-Runs r13, r14 and r15 were clean builds: ``make final NUM_CORES=12`` in a
+Runs r13, r14, r15 and r18 were clean builds: ``make final NUM_CORES=12`` in a
 clean clone with ``build`` linked to an empty folder, then the whole
 sign-off run and the project's checks (``scripts/run_signoff.sh --record``)
 and the views (``make views``). Runs r13e, r16 and r17 reran the final stage
@@ -26,6 +26,7 @@ r14    ``dff39c0``  test clock mux leg with repeaters, balanced at SS and FF
 r15    ``a1f2a7a``  hold margin 16 ps after the tree and global route
 r16    ``f09c486``  hold repair on a copy of run r15, stopped in its route
 r17    ``7f91b71``  hold repair on by default, on a copy of run r14
+r18    ``7f91b71``  none against run r17: a clean build of its commit
 =====  ===========  ==========================================================
 
 2. Clean build of the release commit (r13)
@@ -291,6 +292,18 @@ whole run had recorded:
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS omr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Run r18 built commit ``7f91b71`` from an empty build folder in 82 minutes
+(detailed route and the final stage each waited for another run's route to
+end). Its routed database has the hash of run r14's (``4ee7620d``), its DEF
+and final netlist are run r17's, and its whole sign-off run and project
+checks (``scripts/run_signoff.sh``, without ``--record``) gave every figure
+of run r17 and ended:
+
+::
+
+   SIGNOFF PASS omr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   run_signoff: PASS
 
 8. Not done
 ===========

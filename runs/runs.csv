@@ -22,3 +22,4 @@ r14,dff39c0,3x3,final,54841,7401.3,54.3,19.0,0,-0.9,0,0,r17_route.rst,clean buil
 r15,a1f2a7a,3x3,final,56908,7551.9,54.8,7.7,0,2.5,0,0,r17_route.rst,clean build with a 16 ps hold margin after the tree and global route: whole sign-off SIGNOFF PASS (27 checks) and every project check passes; 3655 hold buffers (1442 on scan inputs) and setup +7.7 ps; margin returned to 10 ps
 r16,f09c486,3x3,final,,,,,,,,,r17_route.rst,routed-database hold repair on a copy of run r15; stopped during its route once run r17 was chosen
 r17,7f91b71,3x3,final,55213,7428.4,54.4,18.6,0,10.4,0,0,r17_route.rst,run r14 to detailed route (same stage inputs by content) and the final stage of 7f91b71 with the routed-database hold repair on by default (372 buffers; route clean at iteration 5): whole sign-off SIGNOFF PASS (27 checks) and every project check passes; 1963 hold buffers (823 port 292 scan 848 functional); shift clock gates 23.2 ps SS and 10.6 ps FF; shift SS insertion 349.4 ps
+r18,7f91b71,3x3,final,55213,7428.4,54.4,18.6,0,10.4,0,0,r17_route.rst,clean build of 7f91b71 from an empty build folder: routed database DEF and final netlist identical to run r17; whole sign-off SIGNOFF PASS (28 checks with the record check against runs/signoff.csv) and every project check passes with run r17 figures
