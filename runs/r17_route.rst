@@ -318,4 +318,7 @@ of run r17 and ended:
   them) with the nets it touched. The clock report moved by at most 0.4 ps
   on run r13e and passes on run r17, but no check compares the clock
   wiring before and after the repair.
+- Run r18's global-route database has another hash than run r14's
+  (``258a4f8b`` against ``137005e5``), though their routed databases are the
+  same file. The cause was not looked into.
 - Sign-off's DRC deck ran on 58 of the die's 289 windows.
