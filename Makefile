@@ -64,7 +64,7 @@ endef
 
 RTL_FILES       = $(sort $(wildcard $(RTL)/*.sv))
 FLOORPLAN_HOOKS = $(addprefix $(FLOW)/scripts/,scan_swap.tcl macros.tcl pins.tcl pdn.tcl slices.tcl slice_groups.tcl)
-PLACE_HOOKS     = $(wildcard $(FLOW)/scripts/scan_stitch.tcl)
+PLACE_HOOKS     = $(wildcard $(FLOW)/scripts/scan_stitch.tcl $(FLOW)/scripts/spares.tcl)
 CTS_HOOKS       = $(wildcard $(FLOW)/scripts/clock_trunk.tcl $(FLOW)/scripts/post_cts.tcl $(FLOW)/scripts/scan_restitch.tcl)
 ROUTE_HOOKS     = $(wildcard $(FLOW)/scripts/route_*.tcl)
 
