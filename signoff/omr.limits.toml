@@ -11,10 +11,13 @@ ir_drop_pct = 3.0
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# Macro power on top of each view's own. The specification assumes 3.5 mW
+# for each 256x128 SRAM and 1.2 mW for each 128x64 macro. On the workload
+# the 256x128 view gives 2.83 mW, so 0.7 mW is added. The 128x64 views
+# already give more than 1.2 mW (5.5 mW for the register file, 2.8 mW for
+# the record SRAM), so nothing is added to them.
 [power.macro_mw]
-fakeram_256x128    = 3.5
-fakeram7_128x64    = 1.2
-fakeregfile_128x64 = 1.2
+fakeram_256x128 = 0.7
 
 [timing]
 max_delay_ns = 1.0                   # clk/pclk crossings and reset inputs
