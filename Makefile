@@ -44,7 +44,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 SETTINGS     = $(FLOW_VARIANT) $(DONT_USE) $(ORFS_ARGS)
 
-.PHONY: all synth floorplan place cts grt route final ci ci-function ci-flow ci-place check-slices clock-report clock-leg picture signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route final ci ci-function ci-flow ci-place check-slices clock-report clock-leg spare-report picture signoff clean FORCE
 all: final
 
 # =============================================================================
@@ -64,8 +64,8 @@ endef
 
 RTL_FILES       = $(sort $(wildcard $(RTL)/*.sv))
 FLOORPLAN_HOOKS = $(addprefix $(FLOW)/scripts/,scan_swap.tcl macros.tcl pins.tcl pdn.tcl slices.tcl slice_groups.tcl)
-PLACE_HOOKS     = $(wildcard $(FLOW)/scripts/scan_stitch.tcl $(FLOW)/scripts/spares.tcl)
-CTS_HOOKS       = $(wildcard $(FLOW)/scripts/clock_trunk.tcl $(FLOW)/scripts/post_cts.tcl $(FLOW)/scripts/scan_restitch.tcl)
+PLACE_HOOKS     = $(wildcard $(FLOW)/scripts/scan_stitch.tcl $(FLOW)/scripts/spares.tcl $(FLOW)/scripts/core_centroid.tcl)
+CTS_HOOKS       = $(wildcard $(FLOW)/scripts/clock_trunk.tcl $(FLOW)/scripts/post_cts.tcl $(FLOW)/scripts/scan_restitch.tcl $(FLOW)/scripts/core_centroid.tcl)
 ROUTE_HOOKS     = $(wildcard $(FLOW)/scripts/route_*.tcl)
 
 $(eval $(call content_sum,synth,$(RTL_FILES) $(SDC) $(FLOW)/config.mk $(FLOW)/synth.mk,))
@@ -207,11 +207,16 @@ clock-leg:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_leg.tcl | grep "^clock_leg:" || exit 1; \
 	done
 
+# Spare cells by type and cluster, with the registers nearest to each
+spare-report:
+	OMR_DB=$(DB) $(OPENROAD) scripts/spare_report.tcl
+
 # Layout picture of a database, as committed to runs/
 PICTURE_VIEW ?= placement
+PICTURE_HIGHLIGHT ?= spare_*
 picture:
 	@test -n "$(PNG)" || { echo "error: give PNG=path"; exit 1; }
-	QT_QPA_PLATFORM=offscreen OMR_DB=$(DB) OMR_PNG=$(PNG) OMR_VIEW=$(PICTURE_VIEW) \
+	QT_QPA_PLATFORM=offscreen OMR_DB=$(DB) OMR_PNG=$(PNG) OMR_VIEW=$(PICTURE_VIEW) OMR_HIGHLIGHT='$(PICTURE_HIGHLIGHT)' \
 	  $(OPENROAD) scripts/layout_picture.tcl
 	convert $(PNG) -resize 480x480 -colors 32 $(PNG)
 

@@ -99,36 +99,15 @@ puts "clock_trunk: [llength $omr_clock::sram_pins] SRAM clock pins taken off [$c
 # Tap point
 # =============================================================================
 
-# Centroid of the flops on clk, without the APB domain, which hangs below the
-# test clock mux.
-set apb_registers {}
-foreach cell [all_registers -clock pclk -cells] {
-  dict set apb_registers [get_full_name $cell] 1
-}
-
+# Centroid of the flops on clk, without the APB domain
+source $::env(OMR_FLOW)/scripts/core_centroid.tcl
+lassign [omr_core_centroid] centre_x centre_y count
 set register_masters {}
-set count 0
-set sum_x 0.0
-set sum_y 0.0
-foreach cell [all_registers -clock clk -cells] {
-  set inst [sta::sta_to_db_inst $cell]
-  dict set register_masters [[$inst getMaster] getName] 1
-  if { [[$inst getMaster] isBlock] || [dict exists $apb_registers [get_full_name $cell]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  incr count
-}
-if { $count == 0 } {
-  utl::error FLW 931 "clock_trunk: no flops on clk"
-}
-foreach cell [all_registers -clock pclk -cells] {
+foreach cell [concat [all_registers -clock clk -cells] [all_registers -clock pclk -cells]] {
   dict set register_masters [[[sta::sta_to_db_inst $cell] getMaster] getName] 1
 }
-set tap_x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
-set tap_y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+set tap_x [ord::dbu_to_microns $centre_x]
+set tap_y [ord::dbu_to_microns $centre_y]
 
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]

@@ -91,28 +91,8 @@ lappend keepouts [list [expr {[$core xMax] - $edge}] [$core yMin] [$core xMax] [
 # The clock trunk runs from the pin up its channel and then across to the
 # centroid of the core flops (clock_trunk.tcl). Its buffers and the tree
 # root need free sites along that path.
-set apb_registers [dict create]
-foreach cell [all_registers -clock pclk -cells] {
-  dict set apb_registers [get_full_name $cell] 1
-}
-set sum_x 0.0
-set sum_y 0.0
-set count 0
-foreach cell [all_registers -clock clk -cells] {
-  set inst [sta::sta_to_db_inst $cell]
-  if { [[$inst getMaster] isBlock] || [dict exists $apb_registers [get_full_name $cell]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  incr count
-}
-if { $count == 0 } {
-  utl::error FLW 953 "spares: no flops on clk"
-}
-set tap_x [expr {round($sum_x / $count)}]
-set tap_y [expr {round($sum_y / $count)}]
+source $::env(OMR_FLOW)/scripts/core_centroid.tcl
+lassign [omr_core_centroid] tap_x tap_y
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set half [spares::um 3.0]
