@@ -28,6 +28,19 @@ SRAM_ORIENTS = ("R0", "MY")
 SLVT_SHARE_PCT = 35.0
 SRAM_MASTERS = ("fakeram_256x128", "fakeram7_128x64", "fakeregfile_128x64")
 
+# Spare cells: the mix of one cluster, the reach from any register to its
+# nearest cluster, the spread of a cluster and the share of placed cells
+SPARE_MIX = {
+    "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1, "OAI21x1": 1, "AOI22x1": 1, "OAI22x1": 1,
+    "XOR2x1": 1, "XNOR2x1": 1, "INVx1": 2, "INVx3": 1, "BUFx2": 1, "BUFx4": 1,
+    "DFFHQNx1": 2, "TIELOx1": 1, "TIEHIx1": 1,
+}
+SPARE_TIES = ("TIELOx1", "TIEHIx1")
+SPARE_REACH_UM = 20.0
+SPARE_CLUSTER_RADIUS_UM = 5.0
+SPARE_SHARE_PCT = (0.5, 2.0)
+REGISTER_MASTER = re.compile(r"(SDF|DFF|ASYNC_DFF)")
+
 PORT_EDGES = [
     (r"luma_.*", "west"),
     (r"guide_.*", "west"),
@@ -59,6 +72,7 @@ def gather(db_path, out_path):
     for inst in block.getInsts():
         master = inst.getMaster()
         halo = inst.getHalo()
+        slot = odb.dbIntProperty.find(inst, "omr_slot_x")
         instances.append({
             "name": inst.getName(),
             "master": master.getName(),
@@ -69,7 +83,27 @@ def gather(db_path, out_path):
             "box": box(inst.getBBox()),
             "area": master.getWidth() * master.getHeight() / scale / scale,
             "halo": box(halo) if halo else None,
+            "slot_x": slot.getValue() / scale if slot else None,
+            "dont_touch": bool(inst.isDoNotTouch()),
         })
+
+    # Spare pins: the net of each, its driver and its other loads
+    spare_pins = []
+    for inst in block.getInsts():
+        if not inst.getName().startswith("spare_"):
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            drivers = [other.getInst().getName() for other in net.getITerms() if other.isOutputSignal()] if net else []
+            loads = [f"{other.getInst().getName()}/{other.getMTerm().getName()}" for other in net.getITerms()
+                     if not other.isOutputSignal()] if net else []
+            spare_pins.append({
+                "inst": inst.getName(), "pin": iterm.getMTerm().getName(), "output": bool(iterm.isOutputSignal()),
+                "net": net.getName() if net else None, "net_dont_touch": bool(net.isDoNotTouch()) if net else None,
+                "drivers": drivers, "loads": loads + [bterm.getName() for bterm in net.getBTerms()] if net else [],
+            })
 
     ports = []
     for bterm in block.getBTerms():
@@ -145,6 +179,7 @@ def gather(db_path, out_path):
         "signal_levels": signal,
         "scan_cells": len(scan_cells),
         "chains": chains,
+        "spare_pins": spare_pins,
     }
     Path(out_path).write_text(json.dumps(facts))
 
@@ -186,6 +221,9 @@ def read_settings(config_path):
 # ----------------------------------------------------------------------------
 
 def check_utilization(facts, settings):
+    cells = [inst for inst in facts["instances"] if not inst["block"]]
+    spares = [inst for inst in cells if inst["name"].startswith("spare_")]
+    yield "note", "cells", f"{len(cells)} standard cells placed, {len(cells) - len(spares)} without the {len(spares)} spares"
     core = facts["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(inst["area"] for inst in facts["instances"] if not inst["type"].startswith("CORE_SPACER"))
@@ -339,9 +377,107 @@ def check_scan(facts, settings):
     yield stitched == facts["scan_cells"], "scan/cells", f"{stitched} of {facts['scan_cells']} scan cells on the chains"
 
 
+def spare_type(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def check_spares(facts, settings):
+    spares = [inst for inst in facts["instances"] if inst["name"].startswith("spare_")]
+    if not spares:
+        yield False, "spares", "no spare cell in the database"
+        return
+    clusters = {}
+    for inst in spares:
+        match = re.match(r"(spare_x\d+y\d+)_", inst["name"])
+        if not match:
+            yield False, f"spares/{inst['name']}", "name does not give its cluster"
+            continue
+        clusters.setdefault(match[1], []).append(inst)
+
+    # Mix, count by type and share of the placed cells
+    wrong = []
+    for name, members in sorted(clusters.items()):
+        counts = {}
+        for inst in members:
+            counts[spare_type(inst["master"])] = counts.get(spare_type(inst["master"]), 0) + 1
+        if counts != SPARE_MIX:
+            wrong.append(name)
+    total = {kind: sum(spare_type(inst["master"]) == kind for inst in spares) for kind in SPARE_MIX}
+    others = len(spares) - sum(total.values())
+    yield not wrong and not others, "spares/mix", (f"{len(clusters)} clusters of {sum(SPARE_MIX.values())} cells"
+        if not wrong and not others else f"{len(wrong)} clusters off the mix, such as {wrong[0] if wrong else '-'}; {others} cells of other types")
+    yield "note", "spares/types", ", ".join(f"{kind} {count}" for kind, count in total.items())
+    cells = sum(not inst["block"] for inst in facts["instances"])
+    share = 100 * len(spares) / cells
+    low, high = SPARE_SHARE_PCT
+    yield low <= share <= high, "spares/share", f"{len(spares)} of {cells} placed cells, {share:.2f}% (target {low:g} to {high:g}%)"
+
+    # Compact clusters, and every register within reach of one
+    centres = {}
+    for name, members in clusters.items():
+        x = sum((inst["box"][0] + inst["box"][2]) / 2 for inst in members) / len(members)
+        y = sum((inst["box"][1] + inst["box"][3]) / 2 for inst in members) / len(members)
+        centres[name] = (x, y)
+        spread = max(((inst["box"][0] + inst["box"][2]) / 2 - x) ** 2 + ((inst["box"][1] + inst["box"][3]) / 2 - y) ** 2
+                     for inst in members) ** 0.5
+        if spread > SPARE_CLUSTER_RADIUS_UM:
+            yield False, f"spares/{name}", f"a cell lies {spread:.1f} um from the cluster's centre (at most {SPARE_CLUSTER_RADIUS_UM:g})"
+    registers = [inst for inst in facts["instances"] if REGISTER_MASTER.match(inst["master"]) and not inst["name"].startswith("spare_")]
+    if not registers:
+        yield False, "spares/spread", "no register found"
+    else:
+        worst, farthest = -1.0, None
+        for inst in registers:
+            x, y = (inst["box"][0] + inst["box"][2]) / 2, (inst["box"][1] + inst["box"][3]) / 2
+            nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values())
+            if nearest > worst:
+                worst, farthest = nearest, inst["name"]
+        yield worst <= SPARE_REACH_UM, "spares/spread", \
+            f"{len(registers)} registers, farthest {worst:.1f} um from a cluster ({farthest}; at most {SPARE_REACH_UM:g})"
+
+    # Keep-outs: slice columns and macro halos
+    columns = {}
+    for inst in facts["instances"]:
+        if inst["slot_x"] is not None:
+            box = columns.setdefault(inst["slot_x"], list(inst["box"]))
+            columns[inst["slot_x"]] = [min(box[0], inst["box"][0]), min(box[1], inst["box"][1]),
+                                       max(box[2], inst["box"][2]), max(box[3], inst["box"][3])]
+    if not columns:
+        yield False, "spares/slices", "no sliced register found"
+    inside = [inst["name"] for inst in spares if any(overlaps(inst["box"], column) for column in columns.values())]
+    yield not inside, "spares/slices", f"{len(inside)} spares inside the {len(columns)} slice columns" + (f", such as {inside[0]}" if inside else "")
+    halos = [grown(macro["box"], min(macro["halo"][0], macro["halo"][2]), min(macro["halo"][1], macro["halo"][3]))
+             if macro["halo"] and min(macro["halo"]) > 0 else macro["box"] for macro in facts["instances"] if macro["block"]]
+    inside = [inst["name"] for inst in spares if any(overlaps(inst["box"], halo) for halo in halos)]
+    yield not inside, "spares/halos", f"{len(inside)} spares inside the {len(halos)} macro halos" + (f", such as {inside[0]}" if inside else "")
+
+    # Tie-off, open outputs and dont_touch
+    kinds = {inst["name"]: spare_type(inst["master"]) for inst in spares}
+    faults = []
+    for pin in facts["spare_pins"]:
+        where = f"{pin['inst']}/{pin['pin']}"
+        cluster = pin["inst"].rsplit("_", 2)[0]
+        if kinds[pin["inst"]] in SPARE_TIES:
+            if not pin["net"] or any(not load.startswith(cluster + "_") for load in pin["loads"]):
+                faults.append(f"{where} drives more than its own cluster")
+        elif pin["output"]:
+            if pin["loads"]:
+                faults.append(f"{where} drives {pin['loads'][0]}")
+        elif len(pin["drivers"]) != 1 or kinds.get(pin["drivers"][0]) not in SPARE_TIES or not pin["drivers"][0].startswith(cluster + "_"):
+            faults.append(f"{where} is not tied by its cluster's tie cell")
+        if pin["net"] and not pin["output"] and not pin["net_dont_touch"]:
+            faults.append(f"net {pin['net']} is not dont_touch")
+    yield not faults, "spares/ties", f"{len(faults)} faults, such as {faults[0]}" if faults else "inputs tied in their cluster, outputs open"
+    loose = [inst["name"] for inst in spares if not inst["dont_touch"]]
+    yield not loose, "spares/dont_touch", f"{len(loose)} spares not dont_touch" + (f", such as {loose[0]}" if loose else "")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+
+WORDS = {True: "pass", False: "FAIL", None: "skip", "note": "note"}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -362,17 +498,17 @@ def main():
     if arguments.placed:
         for passed, item, detail in check_utilization(read_database(arguments.placed), settings):
             failed += passed is False
-            print(f"{'pass' if passed else 'FAIL':4}  {item + '/placed':28} {detail}")
+            print(f"{WORDS[passed]:4}  {item + '/placed':28} {detail}")
         for passed, item, detail in check_utilization(facts, settings):
             if item == "utilization":
                 print(f"note  {item:28} {detail.split(' (')[0]} in this database, after the tree and the repairs")
             else:
                 failed += passed is False
-                print(f"{'pass' if passed else 'FAIL':4}  {item:28} {detail}")
-    checks = (check_keepouts, check_ports, check_srams, check_flavours, check_layers, check_scan)
+                print(f"{WORDS[passed]:4}  {item:28} {detail}")
+    checks = (check_keepouts, check_ports, check_srams, check_flavours, check_layers, check_scan, check_spares)
     for check in checks if arguments.placed else (check_utilization,) + checks:
         for passed, item, detail in check(facts, settings):
-            word = {True: "pass", False: "FAIL", None: "skip"}[passed]
+            word = WORDS[passed]
             failed += passed is False
             print(f"{word:4}  {item:28} {detail}")
     print(f"check_targets: {'FAIL' if failed else 'PASS'} ({arguments.db})")

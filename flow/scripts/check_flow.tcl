@@ -31,10 +31,20 @@ foreach line [split $sdc_messages "\n"] {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-tee -quiet -variable setup_messages { check_setup -verbose -unconstrained_endpoints -no_clock }
+tee -quiet -variable setup_messages { check_setup -verbose -unconstrained_endpoints }
 foreach line [split $setup_messages "\n"] {
   if { [string trim $line] ne "" } {
     fail "timing setup: [string trim $line]"
+  }
+}
+
+# A spare flop's clock pin is tied, so it holds a constant and takes no
+# clock. Any other register clock pin without a clock fails.
+foreach finding [sta::check_timing_cmd 0 0 0 1 0 0 0] {
+  foreach name [lrange $finding 1 end] {
+    if { [sta::pin_sim_logic_value [get_pins $name]] ni {0 1} } {
+      fail "timing setup: no clock at $name"
+    }
   }
 }
 

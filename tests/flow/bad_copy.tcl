@@ -45,6 +45,20 @@ proc rotate { inst orient } {
   }
 }
 
+# First spare cell of a type, in name order
+proc first_spare { type } {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if { [string match spare_*_${type}_* [$inst getName]] } {
+      lappend found [$inst getName]
+    }
+  }
+  if { [llength $found] == 0 } {
+    error "bad_copy: no spare $type"
+  }
+  return [instance [lindex [lsort -dictionary $found] 0]]
+}
+
 proc instance { name } {
   set inst [$::block findInst $name]
   if { $inst == "NULL" } {
@@ -112,6 +126,17 @@ proc open_supply { } {
   }
   $iterm disconnect
   expect open_supply "^check_flow: supply pin [literal [$inst getName]]/VDD not on a POWER net$"
+}
+
+# A spare flop's clock pin leaves its tie for a live net, the scan enable
+# port's, so it is no longer a constant that the check may pass over.
+proc spare_clock_live { } {
+  set inst  [first_spare DFFHQNx1]
+  set iterm [$inst findITerm CLK]
+  set live  [[$::block findBTerm scan_en] getNet]
+  $iterm disconnect
+  $iterm connect $live
+  expect spare_clock_live "^check_flow: timing setup: no clock at [literal [$inst getName]]/CLK$"
 }
 
 # =============================================================================
@@ -209,6 +234,56 @@ proc scan_cut { } {
     }
   }
   error "bad_copy: no scan cell fed from inside the block"
+}
+
+# The northeast cluster is removed, which leaves the registers in that
+# corner farther than the reach from any cluster.
+proc spare_gone { } {
+  set removed 0
+  foreach inst [$::block getInsts] {
+    if { [string match spare_x6y6_* [$inst getName]] } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  foreach net [$::block getNets] {
+    if { [string match spare_x6y6_* [$net getName]] } {
+      odb::dbNet_destroy $net
+    }
+  }
+  if { $removed == 0 } {
+    error "bad_copy: no cluster spare_x6y6"
+  }
+  expect spare_gone "^FAIL +spares/spread +\[0-9\]+ registers, farthest \[0-9.\]+ um from a cluster"
+}
+
+# A spare NAND gate is put onto the first sliced register's slot.
+proc spare_in_slice { } {
+  set inst [first_spare NAND2x1]
+  foreach other [$::block getInsts] {
+    set slot_x [odb::dbIntProperty_find $other omr_slot_x]
+    if { $slot_x != "NULL" } {
+      set slot_y [odb::dbIntProperty_find $other omr_slot_y]
+      keeping_status $inst { $inst setLocation [$slot_x getValue] [$slot_y getValue] }
+      expect spare_in_slice "^FAIL +spares/slices +1 spares inside the \[0-9\]+ slice columns, such as [literal [$inst getName]]$"
+      return
+    }
+  }
+  error "bad_copy: no sliced register"
+}
+
+# A spare inverter's input is opened, and a spare buffer's output drives
+# a second spare's input.
+proc spare_untied { } {
+  set inverter [first_spare INVx1]
+  [$inverter findITerm A] disconnect
+  set buffer [first_spare BUFx2]
+  set load   [first_spare INVx3]
+  set net    [odb::dbNet_create $::block spare_bad_net]
+  [$buffer findITerm Y] connect $net
+  [$load findITerm A] disconnect
+  [$load findITerm A] connect $net
+  expect spare_untied "^FAIL +spares/ties +\[0-9\]+ faults, such as "
 }
 
 # =============================================================================

@@ -48,12 +48,15 @@ bad_copy() {
 # check_flow takes about 2.5 minutes a run, so its defects share one copy
 # and each is recognised by its own message. Its off-grid test has no case,
 # because the ASAP7 manufacturing grid is one database unit.
-bad_copy flow_bad "sram_r90 macro_overlap macro_status macro_outside open_supply"
+bad_copy flow_bad "sram_r90 macro_overlap macro_status macro_outside open_supply spare_clock_live"
 bad_copy slice_moved slice_moved
 bad_copy sram_r180 sram_r180
 bad_copy port_edge port_edge
 bad_copy slvt_all slvt_all
 bad_copy scan_cut scan_cut
+bad_copy spare_gone spare_gone
+bad_copy spare_in_slice spare_in_slice
+bad_copy spare_untied spare_untied
 
 # The mask outputs lose both output delays, and the unmatched line is added.
 grep -v 'set_output_delay .*\$mask_outputs$' "$cases/good.sdc" > "$cases/flow_bad.sdc"
@@ -117,7 +120,7 @@ start=$SECONDS
 check_slices slices_good "$cases/good.odb"
 check_slices slices_bad "$cases/slice_moved.odb"
 check_targets targets_good "$cases/good.odb"
-for name in sram_r180 port_edge slvt_all scan_cut; do
+for name in sram_r180 port_edge slvt_all scan_cut spare_gone spare_in_slice spare_untied; do
   check_targets "targets_$name" "$cases/$name.odb"
 done
 echo "run_bad_inputs: check_slices and check_targets runs took $((SECONDS - start)) s"
@@ -184,11 +187,15 @@ bad_case "check_flow, SRAM moved onto its neighbour"      flow_bad "$flow_fail" 
 bad_case "check_flow, SRAM with status PLACED"            flow_bad "$flow_fail" macro_status
 bad_case "check_flow, SRAM moved across the die edge"     flow_bad "$flow_fail" macro_outside
 bad_case "check_flow, SRAM VDD open and no rule for it"   flow_bad "$flow_fail" open_supply
+bad_case "check_flow, spare flop clocked from a live net"  flow_bad "$flow_fail" spare_clock_live
 bad_case "check_slices, sliced register 2 um off its slot" slices_bad "$slices_fail" slice_moved
 bad_case "check_targets, SRAM in R180"                    targets_sram_r180 "$targets_fail" sram_r180
 bad_case "check_targets, mask_valid on the west edge"     targets_port_edge "$targets_fail" port_edge
 bad_case "check_targets, every logic cell SLVT"           targets_slvt_all "$targets_fail" slvt_all
 bad_case "check_targets, scan chain cut at one SI pin"    targets_scan_cut "$targets_fail" scan_cut
+bad_case "check_targets, northeast spare cluster removed" targets_spare_gone "$targets_fail" spare_gone
+bad_case "check_targets, spare gate in a slice column"    targets_spare_in_slice "$targets_fail" spare_in_slice
+bad_case "check_targets, spare input open, output loaded" targets_spare_untied "$targets_fail" spare_untied
 
 if [ "$errors" -ne 0 ]; then
   echo "run_bad_inputs: FAIL, $errors problems"
