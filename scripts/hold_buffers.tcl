@@ -92,7 +92,9 @@ foreach inst [$block getInsts] {
 }
 
 set cells [llength [$block getInsts]]
-puts [format "hold_buffers: %d repair buffers in %d instances" $total $cells]
+set spares [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] spare_*]]
+puts [format "hold_buffers: %d repair buffers in %d instances, %d without the %d spares" \
+  $total $cells [expr {$cells - $spares}] $spares]
 dict for {class count} $counts {
   puts [format "hold_buffers: %-10s %6d" $class $count]
 }

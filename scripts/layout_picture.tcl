@@ -26,6 +26,10 @@ if { $view eq "placement" } {
   puts $channel "gui::set_display_controls {Nets/Power} visible false"
   puts $channel "gui::set_display_controls {Nets/Ground} visible false"
 }
+# Spare cells stand out in the first highlight colour
+if { [info exists ::env(OMR_HIGHLIGHT)] && $::env(OMR_HIGHLIGHT) ne "" } {
+  puts $channel "select -type Inst -name {$::env(OMR_HIGHLIGHT)} -highlight 0"
+}
 # Cells are drawn only at about 0.2 um a pixel or finer.
 set block [ord::get_db_block]
 set resolution [expr {[ord::dbu_to_microns [[$block getDieArea] dy]] / 900.0}]
