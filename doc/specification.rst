@@ -578,6 +578,86 @@ via arrays break the V6 and V8 spacing rules, so the grid widens their cut
 pitch to 0.078 um on V6 and 0.114 um on V8. Signals route on M2 to M7, and
 clock nets on M4 to M7.
 
+8.8 Spare cells
+---------------
+
+Spare cells let a later functional fix of a few dozen gates and a few flops
+be made in the metal layers alone. They stand in clusters over the
+standard-cell area, each within reach of the registers around it, and are
+placed by ``flow/scripts/spares.tcl`` once detailed placement has made every
+cell legal. Spares take free sites only, so no logic cell moves for them.
+
+A cluster serves a change whose new gates lie within 20 um of the registers
+that they feed, so every register must have a cluster within 20 um. The core
+is cut into a grid of 7 x 7 square tiles of 22.99 um, the fewest whose side
+is at most 24 um. Every tile that holds a register gets one cluster, aimed
+at the centroid of its registers. A tile whose registers all lie within
+16 um of another tile's centroid gives up its cluster, taken in order of
+fewest registers first. This saves the second cluster where a window bank
+channel crosses two tiles. The 4 um between 16 um and the reach is left for
+the spread of a cluster's cells around its aim point.
+
+The mix of one cluster is given below. It is sized for a change of up to
+40 gates and 6 flops in one unit, which two or three clusters hold. On the
+placement of run r19, 84% of the registers have two to four clusters within
+20 um, every register has one, and the second-nearest cluster is at most
+35.6 um away. The cells are of the LVT flavour, the main one of the block,
+and of drives that synthesis may use, since the ``xp`` drives are barred.
+
+============  =====  ===================================================
+Cell          Count  Use
+============  =====  ===================================================
+NAND2x1       2      two-input gates, and any function with inverters
+NOR2x1        2
+AOI21x1       1      and-or and or-and logic in one stage
+OAI21x1       1
+AOI22x1       1
+OAI22x1       1
+XOR2x1        1      parity, comparators and counter bits
+XNOR2x1       1
+INVx1         2      inverters and buffers of two sizes, for polarity and
+INVx3         1      for loads up to a long net
+BUFx2         1
+BUFx4         1
+DFFHQNx1      2      flops for a new state bit or a retimed signal
+TIELOx1       1      ties, which also give an ECO either constant
+TIEHIx1       1
+total         19
+============  =====  ===================================================
+
+Every spare input is tied in its own cluster. The inputs of the NAND2,
+AOI21, AOI22 and XNOR2 gates go to the TIEHI cell and all others to the
+TIELO cell, flop data and clock pins included, so both tie cells carry
+loads. Outputs are left open. The spares and their tie nets are
+``dont_touch``, so no repair uses or removes them. A spare flop's clock is
+tied low, so the tree builder does not see it, and DFFHQNx1 has no scan
+pins, so no spare joins a scan chain.
+
+Spares keep out of the following areas, where the flow needs free sites
+later.
+
+=========================  =============================================
+Area                       Keep-out
+=========================  =============================================
+macros                     2 um around each, its 1 um halo and a row of
+                           hold buffers at the SRAM pins
+slice columns              1 um around the sliced registers of each
+                           column
+core edge                  3 um, for the port buffers
+clock trunk                3 um on each side of its path, from the clock
+                           pin up the previous-frame channel and across to
+                           the tap point at the centroid of the core flops
+                           (section 9)
+=========================  =============================================
+
+On the placement of run r19 this gives 35 clusters and 665 cells, 1.17% of
+the 56,629 placed cells and 78 um2, or 0.3% of the core area. The farthest
+register lies 18.1 um from a cluster. The project's target check holds the
+placed and routed database to the mix of every cluster, to the 20 um reach,
+to 5 um between a cluster's cells and its centre, to 0.5 to 2% of the placed
+cells, to the keep-outs of the slice columns and macro halos, and to the
+tie-off and ``dont_touch`` rules above.
+
 9. Clock structure and timing budget
 ====================================
 
@@ -661,8 +741,10 @@ The feed plan places the VDD bumps at 25, 75 and 125 um and the VSS bumps at
 directions. Feed points are set on every M9 strap of the rail under each
 16 um pad, three points to a strap (``scripts/power_sources.py``).
 
-Sign-off adds the macro powers of this section to each macro's own Liberty
-power, 2.8 mW for a 256x128 or 128x64 SRAM and 5.5 mW for a line delay, so
-the drop is analysed at about 57 mW (run r06), of which 43 mW are macros,
-rather than at the 17.6 mW of macros assumed here. The grid is sized to meet
-3% at that higher figure, and the difference is listed among the open items.
+Sign-off adds a fixed power to the power that each macro's view gives on the
+workload. A window bank's view gives 2.83 mW, so 0.7 mW is added to each to
+reach the 3.5 mW assumed here. The views of the 128x64 macros already give
+more than the 1.2 mW assumed, 5.5 mW for each line delay and 2.85 mW for the
+record SRAM, and nothing is added to them. The drop is therefore analysed
+with 28.0 mW of macros against the 17.6 mW assumed here, because the three
+128x64 macros are still taken at their views' 13.9 mW rather than 3.6 mW.
