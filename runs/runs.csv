@@ -1,17 +1,17 @@
-run,commit,grid,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_wns_ps,overflow,drc,record,note
-r01a,b3d3ad0,4x4,placement,76082,16349,55.1,16.2,0,-12.1,,,r01_tap_grid.rst,trial grid on a 174.42 um die; WNS at the resizer
-r01b,b3d3ad0,3x3,synthesis,53347,13148,,,,,,,r01_tap_grid.rst,3x3 chosen; placed count nearest 49000
-r02,f98fe9d,3x3,placement,55749,13733,51.6,-32.1,-89.2,-12.3,,,r02_outline.rst,165.24 um die from the first synthesis; utilization under 53%
-r03,f98fe9d,3x3,placement,55732,13734,53.0,19.7,0,-11.9,,,r02_outline.rst,163.08 um die from 53% of the r02 placed area
-r04,bc3ba54,3x3,placement,55747,13736,53.0,0.8,0,-12.1,,,r02_outline.rst,8 scan chains of 769 and 770 stitched after skip-io placement; CI flow checks and signoff --early pass
-r05,1643dd1,3x3,placement,55963,13755,53.1,16.1,0,-11.9,,,,reload hang fix; placed database for the first tree
-r05b,53fd010,3x3,detailed route,60917,14225,55.0,-1.3,-3.6,10.0,0,1,r05_tree_route.rst,timing at global route; one M4 spacing violation at the line delay and bank edge; tree: insertion 338.6 ps and skew 26.3 ps at SS; 3925 hold buffers
-r05c,53fd010,3x3,final,60917,14225,55.0,17.2,0,-12.4,0,1,r05_tree_route.rst,extracted parasitics with the flow constraints; flow IR estimate 5.2% VDD and 5.3% VSS; GDS written after the record
-r06a,e717a86,3x3,global route,61028,14230,55.0,1.4,0,10.0,0,,r06_route.rst,line delays 2.16 um off the banks; trunk supplies connected; scan_en to pclk false path cut global-route repair from about 14 minutes to 140 s; 4015 hold buffers from the tree and global-route repairs
-r06b,e717a86,3x3,final,61028,14230,55.0,31.4,0,-9.8,0,0,r06_route.rst,detailed route 1 h 59 min with no violation; flow extraction; flow IR estimate 5.28%
-r07,2a38260,3x3,final,61816,14287,55.2,26.4,0,8.2,,0,r06_route.rst,final stage of r06 again with the hold repair: 703 buffers in shift and 85 in func and the block routed again; sign-off hold +8.5 ps but routing (14470 M2 min-area) and drc fail: the router patches were lost; flow IR estimate 5.29%
-r08a,ff0c1a5,3x3,placement,55971,13756,53.1,,,,,,r08_route.rst,grid with M8/M9 at 2.0 um and 6.0 um pitch and line-delay straps; clean clone with an empty build folder
-r08b,ff0c1a5,3x3,global route,58737,14061,54.0,0.4,0,10.0,0,,r08_route.rst,chains by clock leaf (leaf changes 3315 -> 713); mux leg balanced in test mode (-5.6 ps); clock nets on M4 to M7; 1733 hold buffers (225 on scan inputs); mode hold at FF +9.9 func and +8.4 shift; detailed route at 6 to 9 violations after 19 iterations when recorded
+run,commit,grid,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_wns_ps,overflow,drc,record,note
+r01a,b3d3ad0,4x4,placement,76082,9808,55.1,16.2,0,-12.1,,,r01_tap_grid.rst,trial grid on a 174.42 um die; WNS at the resizer
+r01b,b3d3ad0,3x3,synthesis,53347,6607,,,,,,,r01_tap_grid.rst,3x3 chosen; placed count nearest 49000
+r02,f98fe9d,3x3,placement,55749,7192,51.6,-32.1,-89.2,-12.3,,,r02_outline.rst,165.24 um die from the first synthesis; utilization under 53%
+r03,f98fe9d,3x3,placement,55732,7193,53.0,19.7,0,-11.9,,,r02_outline.rst,163.08 um die from 53% of the r02 placed area
+r04,bc3ba54,3x3,placement,55747,7195,53.0,0.8,0,-12.1,,,r02_outline.rst,8 scan chains of 769 and 770 stitched after skip-io placement; CI flow checks and signoff --early pass
+r05,1643dd1,3x3,placement,55963,7214,53.1,16.1,0,-11.9,,,,reload hang fix; placed database for the first tree
+r05b,53fd010,3x3,detailed route,60917,7684,55.0,-1.3,-3.6,10.0,0,1,r05_tree_route.rst,timing at global route; one M4 spacing violation at the line delay and bank edge; tree: insertion 338.6 ps and skew 26.3 ps at SS; 3925 hold buffers
+r05c,53fd010,3x3,final,60917,7684,55.0,17.2,0,-12.4,0,1,r05_tree_route.rst,extracted parasitics with the flow constraints; flow IR estimate 5.2% VDD and 5.3% VSS; GDS written after the record
+r06a,e717a86,3x3,global route,61028,7689,55.0,1.4,0,10.0,0,,r06_route.rst,line delays 2.16 um off the banks; trunk supplies connected; scan_en to pclk false path cut global-route repair from about 14 minutes to 140 s; 4015 hold buffers from the tree and global-route repairs
+r06b,e717a86,3x3,final,61028,7689,55.0,31.4,0,-9.8,0,0,r06_route.rst,detailed route 1 h 59 min with no violation; flow extraction; flow IR estimate 5.28%
+r07,2a38260,3x3,final,61816,7746,55.2,26.4,0,8.2,,0,r06_route.rst,final stage of r06 again with the hold repair: 703 buffers in shift and 85 in func and the block routed again; sign-off hold +8.5 ps but routing (14470 M2 min-area) and drc fail: the router patches were lost; flow IR estimate 5.29%
+r08a,ff0c1a5,3x3,placement,55971,7215,53.1,,,,,,r08_route.rst,grid with M8/M9 at 2.0 um and 6.0 um pitch and line-delay straps; clean clone with an empty build folder
+r08b,ff0c1a5,3x3,global route,58737,7520,54.0,0.4,0,10.0,0,,r08_route.rst,chains by clock leaf (leaf changes 3315 -> 713); mux leg balanced in test mode (-5.6 ps); clock nets on M4 to M7; 1733 hold buffers (225 on scan inputs); mode hold at FF +9.9 func and +8.4 shift; detailed route at 6 to 9 violations after 19 iterations when recorded
 r09,5aafbe2,3x3,detailed route,,,,,,,0,9,r12_route.rst,same placement and global route as r08 on a new machine; detailed route stopped at iteration 23 with 6 to 9 rect-only markers on M4 at the clock trunk buffers' pins from iteration 4 on
 r10,2700717,3x3,final,54960,7409.5,54.3,27.2,0,2.0,0,0,r12_route.rst,trunk rule double width on M5 to M7 only: detailed route clean at iteration 6 in 35 min; sign-off equiv failed on 2 registers (restitch moved a functional buffer) and the workload failed at gate level; drc lvs routing clocks pass
 r11,419d667,3x3,final,54956,7409.1,54.3,28.2,0,1.8,0,0,r12_route.rst,restitch moves only the scan_out path buffers; whole sign-off: 26 checks pass and crossings fails (chains 1 to 3 end on pclk flops); drop 1.74%; 1705 hold buffers (673 port 227 scan 805 functional); shift FF clock gate imbalance 30.2 ps
