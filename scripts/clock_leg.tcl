@@ -88,6 +88,10 @@ proc report { } {
     if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
     }
+    # A spare flop's clock is tied low and joins no tree
+    if { [sta::pin_sim_logic_value $pin] in {0 1} } {
+      continue
+    }
     set path [path_up $iterm]
     set gate ""
     foreach name $path {

@@ -99,9 +99,14 @@ proc report { } {
   # ===========================================================================
 
   set clocks {}
+  set tied 0
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
+    if { [sta::pin_sim_logic_value $pin] in {0 1} } {
+      incr tied
+      continue
+    }
     set names {}
     foreach clock [get_property $pin clocks] {
       lappend names [get_name $clock]
@@ -122,6 +127,7 @@ proc report { } {
   if { ![dict exists $clocks clk] } {
     error "no register on clk"
   }
+  puts "clock_report: $tied register clock pins tied to a constant (spare flops) left out"
 
   set means {}
   dict for {clock registers} $clocks {

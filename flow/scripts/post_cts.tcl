@@ -120,6 +120,10 @@ proc omr_clock::survey { } {
     if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
     }
+    # A spare flop's clock is tied low and joins no tree
+    if { [sta::pin_sim_logic_value $pin] in {0 1} } {
+      continue
+    }
     set chain [ancestry $iterm]
     set top [lindex $chain end 1]
     set gate ""
