@@ -57,7 +57,7 @@ The ports are placed on the sides below, next to the logic that serves them.
 Pins on the west and east sides are on M6, and pins on the south and north
 sides on M5. Positions are pin centres in um from the lower-left die corner.
 The table is written from the final database by
-``scripts/integration_tables.tcl`` (section 10.2). When the block is placed
+``scripts/integration_tables.tcl`` (section 11.2). When the block is placed
 again, the pins can move within the ranges of the Sechelt-OMR block
 specification, section 8.4, and the abstract LEF of the release run is then
 the reference.
@@ -465,10 +465,76 @@ placement violation, and the slice check then passed. The test was not run
 on run r17, whose routed database passes the slice check with all 1,542
 registers on their slots.
 
-10. Commands
+10. Spare cells
+===============
+
+10.1 Clusters
+-------------
+
+The block holds 35 clusters of 19 spare cells, 665 cells in all, for a
+functional fix made in the metal layers alone. The rules that place and size
+them are given in the Sechelt-OMR block specification, section 8.8. Each
+cluster lies in the free sites nearest the centroid of the registers of one
+23 um tile, and every register of the block has a cluster within 20 um. The
+cells of one cluster are listed below. All are of the LVT flavour.
+
+============  =====  ======  ==========================================
+Cell          Count  Total   Inputs tied to
+============  =====  ======  ==========================================
+NAND2x1       2      70      TIEHI
+NOR2x1        2      70      TIELO
+AOI21x1       1      35      TIEHI
+OAI21x1       1      35      TIELO
+AOI22x1       1      35      TIEHI
+OAI22x1       1      35      TIELO
+XOR2x1        1      35      TIELO
+XNOR2x1       1      35      TIEHI
+INVx1         2      70      TIELO
+INVx3         1      35      TIELO
+BUFx2         1      35      TIELO
+BUFx4         1      35      TIELO
+DFFHQNx1      2      70      TIELO, data and clock
+TIELOx1       1      35      (drives the cluster's low inputs)
+TIEHIx1       1      35      (drives the cluster's high inputs)
+============  =====  ======  ==========================================
+
+A spare is named ``spare_xCyR_TYPE_N`` after the column C and row R of its
+tile, and the tie nets ``spare_xCyR_tielo`` and ``spare_xCyR_tiehi``. Outputs
+are open. The cells and tie nets are ``dont_touch`` and the cells are placed
+FIRM, so no repair or legalization moves or removes them. The spare flops
+take no clock and join no scan chain. ``make spare-report DB=database`` lists
+the spares by type and by cluster, with each cluster's position, the
+registers nearest to it and the farthest of them.
+
+10.2 Connecting a spare
+-----------------------
+
+A metal-only change is made on the released routed database, as a script
+that names each spare that it uses. For each gate taken:
+
+1. Choose the spare of the type needed in the cluster nearest the logic it
+   joins (``make spare-report``).
+2. Clear ``dont_touch`` on that cell and on its tie net, since either
+   refuses the edit (ODB-0370, ODB-0372). Disconnect its inputs from the tie
+   net, connect its inputs and output to the nets of the change, and set
+   ``dont_touch`` on the tie net again.
+3. For a flop, connect the clock pin to the leaf clock net of a register
+   beside it in the same domain, so the flop takes that register's arrival.
+   The flop has no scan pins and stays out of the chains.
+
+The nets whose pins changed are then routed again with the global route of
+the database (``global_route -start_incremental``, the wires of the changed
+nets destroyed, ``global_route -end_incremental``) and ``detailed_route``,
+and every other net keeps its wires. The placement does not change, so only
+the wiring and its vias differ from the release. An input of a spare that
+the change needs at a constant stays on its tie net, and each cluster offers
+both constants. The change then takes the block's whole sign-off like any
+release.
+
+11. Commands
 ============
 
-10.1 Views
+11.1 Views
 ----------
 
 The views are written and checked from the repository root as follows::
@@ -485,7 +551,7 @@ checks to ``check/`` in the views folder. On run r17 with ``NUM_CORES=12``,
 ``make views`` took about 4 minutes, the checks included (about 7 minutes
 with ``NUM_CORES=2`` on run r12).
 
-10.2 Placement and tables
+11.2 Placement and tables
 -------------------------
 
 The slice placement, the slice check and the tables of section 2 are run as
@@ -498,7 +564,7 @@ follows::
 ``make integration-tables`` writes ``doc/integration_tables.rst``, which
 these notes include.
 
-11. Open items
+12. Open items
 ==============
 
 Run r17 is signed off with the verdict PASS (section 1). Hold and the static

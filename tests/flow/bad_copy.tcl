@@ -59,6 +59,16 @@ proc first_spare { type } {
   return [instance [lindex [lsort -dictionary $found] 0]]
 }
 
+# dont_touch on a spare and on its tie nets refuses any edit of its pins
+proc loosen { inst } {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+
 proc instance { name } {
   set inst [$::block findInst $name]
   if { $inst == "NULL" } {
@@ -134,6 +144,7 @@ proc spare_clock_live { } {
   set inst  [first_spare DFFHQNx1]
   set iterm [$inst findITerm CLK]
   set live  [[$::block findBTerm scan_en] getNet]
+  loosen $inst
   $iterm disconnect
   $iterm connect $live
   expect spare_clock_live "^check_flow: timing setup: no clock at [literal [$inst getName]]/CLK$"
@@ -193,13 +204,14 @@ proc port_edge { } {
   expect port_edge "^FAIL +port/mask_valid +on west, planned east$"
 }
 
-# Every core cell of L or R flavour whose SLVT twin is in the kit takes it.
+# Every core cell of L or R flavour whose SLVT twin is in the kit takes it,
+# but for the dont_touch spares, which refuse a new master.
 proc slvt_all { } {
   set db      [ord::get_db]
   set swapped 0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
-    if { [$master getType] ne "CORE" } {
+    if { [$master getType] ne "CORE" || [$inst isDoNotTouch] } {
       continue
     }
     if { ![regsub {_ASAP7_75t_[LR]$} [$master getName] {_ASAP7_75t_SL} twin_name] } {
@@ -236,23 +248,25 @@ proc scan_cut { } {
   error "bad_copy: no scan cell fed from inside the block"
 }
 
-# The northeast cluster is removed, which leaves the registers in that
-# corner farther than the reach from any cluster.
+# The cluster among the APB registers on the south edge is removed. Its
+# registers lie 35.6 um from the next cluster on run r19's placement, the
+# farthest of any single cluster's.
 proc spare_gone { } {
   set removed 0
   foreach inst [$::block getInsts] {
-    if { [string match spare_x6y6_* [$inst getName]] } {
+    if { [string match spare_x4y0_* [$inst getName]] } {
+      loosen $inst
       odb::dbInst_destroy $inst
       incr removed
     }
   }
   foreach net [$::block getNets] {
-    if { [string match spare_x6y6_* [$net getName]] } {
+    if { [string match spare_x4y0_* [$net getName]] } {
       odb::dbNet_destroy $net
     }
   }
   if { $removed == 0 } {
-    error "bad_copy: no cluster spare_x6y6"
+    error "bad_copy: no cluster spare_x4y0"
   }
   expect spare_gone "^FAIL +spares/spread +\[0-9\]+ registers, farthest \[0-9.\]+ um from a cluster"
 }
@@ -276,10 +290,13 @@ proc spare_in_slice { } {
 # a second spare's input.
 proc spare_untied { } {
   set inverter [first_spare INVx1]
+  set buffer   [first_spare BUFx2]
+  set load     [first_spare INVx3]
+  foreach inst [list $inverter $buffer $load] {
+    loosen $inst
+  }
   [$inverter findITerm A] disconnect
-  set buffer [first_spare BUFx2]
-  set load   [first_spare INVx3]
-  set net    [odb::dbNet_create $::block spare_bad_net]
+  set net [odb::dbNet_create $::block spare_bad_net]
   [$buffer findITerm Y] connect $net
   [$load findITerm A] disconnect
   [$load findITerm A] connect $net

@@ -193,7 +193,7 @@ bad_case "check_targets, SRAM in R180"                    targets_sram_r180 "$ta
 bad_case "check_targets, mask_valid on the west edge"     targets_port_edge "$targets_fail" port_edge
 bad_case "check_targets, every logic cell SLVT"           targets_slvt_all "$targets_fail" slvt_all
 bad_case "check_targets, scan chain cut at one SI pin"    targets_scan_cut "$targets_fail" scan_cut
-bad_case "check_targets, northeast spare cluster removed" targets_spare_gone "$targets_fail" spare_gone
+bad_case "check_targets, south-edge spare cluster removed" targets_spare_gone "$targets_fail" spare_gone
 bad_case "check_targets, spare gate in a slice column"    targets_spare_in_slice "$targets_fail" spare_in_slice
 bad_case "check_targets, spare input open, output loaded" targets_spare_untied "$targets_fail" spare_untied
 
