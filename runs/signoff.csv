@@ -10,7 +10,7 @@ omr,exceptions,10
 omr,hold_slack_ns,0.010362
 omr,max_delays_ns,1
 omr,period_ns,1
-omr,power_mw,57.6115
+omr,power_mw,42.8115
 omr,setup_slack_ns,0.018593
 omr,synth_cells,53569
 omr,timed_endpoints,32365
