@@ -247,16 +247,29 @@ if { !$route } {
 # The router reads the wires of a net with a non-default rule at the default
 # width and without their tapers, and its repairs of such a net leave
 # violations that it cannot clear (spacing to VDD and Rect Only on the clock
-# trunk, seen on the routed r06 database). Those nets, the clock trunk and
-# the upper levels of the tree, are therefore routed again whole.
+# trunk, seen on the routed r06 database). The upper levels of the tree are
+# therefore routed again whole.
+#
+# The trunk keeps its wires. The repair never touches it, and routed again
+# among the kept wires of run r19 it jogged on M5 within its own double
+# width, which left six Rect Only markers that 50 iterations did not clear.
+# Its wires are those of the detailed route, where double width reaches M5
+# to M7 only and no taper breaks a rule since run r10.
 set rule_nets 0
+set trunk_nets 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rule_nets
+  set rule [$net getNonDefaultRule]
+  if { [$net isSpecial] || $rule eq "NULL" || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]] } {
+    continue
   }
+  if { [$rule getName] eq "omr_clock_trunk" } {
+    incr trunk_nets
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rule_nets
 }
-puts "eco_hold: $mode, $rule_nets nets with a non-default rule unrouted"
+puts "eco_hold: $mode, $rule_nets nets with a non-default rule unrouted, $trunk_nets trunk nets kept"
 
 # The router cuts wires at the edges of its tiles, which lie on the gcell
 # grid. A cut that lands on a pin of its own net away from the access point
