@@ -19,7 +19,8 @@ that covers it. Bench runs are named as the testbench names them
 (``+test=NAME``). The cover of DR-10, DR-11 and R-3 needed a clock tree, a
 routed block or sign-off timing; runs r05 and r06 made them, and their
 outcome is given in section 3. Section 4 lists the faults that a reading of
-the routed runs found in the implementation.
+the routed runs found in the implementation, and section 5 those of the
+spare cells.
 
 2. Findings
 ===========
@@ -400,3 +401,78 @@ and the cover is the run or check named with it.
        (finding C-1), and the earlier repairs keep their 10 ps margin.
      - Run r17: sign-off hold +10.4 ps worst (func and shift FF), 1,963 hold
        buffers (run record r17).
+
+5. Findings from the spare cells
+================================
+
+Release 1.2 adds spare cells to the placement (Sechelt-OMR block
+specification, section 8.8). Working the spare plan through the flow's
+scripts and its first placement (run r19) found the faults below. Each was
+fixed ahead of the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A spare flop's clock pin hangs on its cluster's tie net. The tree
+       stage's survey walks every register clock pin up to the top of its
+       branch, took the TIELO cell for the top of a domain and asked it for
+       an output pin Y, which it does not have. The first start of run r19
+       stopped there. The clock report would have stopped on the same pins
+       (no clock at a register).
+     - serious
+     - The tree stage, the clock report and the clock leg report pass over
+       a register clock pin that holds a constant. The clock report prints
+       how many it left out.
+     - Run r19: the tree stage ran through with the tap point and the APB
+       leg figures of run r17, and the clock report lists 70 tied pins in
+       each mode.
+   * - S-2
+     - ``check_setup -no_clock`` lists the 70 spare flop clock pins, so the
+       flow check would fail every placed database, and a blanket skip of
+       unclocked pins would also hide a real flop that lost its clock.
+     - moderate
+     - The flow check fails a register clock pin without a clock unless it
+       holds a constant, as sign-off's own checks treat it.
+     - ``tests/flow/run_bad_inputs.sh``: a spare flop whose clock pin is
+       moved to ``scan_en`` fails the flow check.
+   * - S-3
+     - ``dont_touch`` on a spare and on its tie net each refuse a change
+       of the spare's pins (ODB-0370, ODB-0372). An ECO that clears it on
+       the cell alone stops at the first disconnect.
+     - minor
+     - The connection procedure of the Sechelt-OMR integration notes,
+       section 10.2, clears it on the cell and its tie net and sets it on
+       the tie net again.
+     - The broken copies of ``tests/flow/bad_copy.tcl`` edit spares the
+       same way.
+   * - S-4
+     - Removing the northeast cluster left its registers 19.8 um from the
+       next cluster, within the 20 um reach, so that case could not show
+       the spread check failing. 16% of the registers have one cluster
+       within 20 um and the next at up to 35.6 um.
+     - minor
+     - The bad-input case removes the south-edge cluster, whose registers
+       then lie 35.6 um from a cluster. The mix and reach stand as derived,
+       and the specification, section 8.8, gives the distances.
+     - ``tests/flow/run_bad_inputs.sh``: the spread check fails at
+       35.6 um.
+   * - S-5
+     - The routed-database hold repair routes every net with a non-default
+       rule again whole. On run r19, with the spares in place, the clock
+       trunk routed again among the kept wires jogged on M5 within its own
+       double width (``clk_trunk_0_net`` at y = 21.8 and 40.3 um in the
+       previous-frame channel), and six Rect Only markers stayed from the
+       sixth iteration to the fiftieth, when the run was stopped.
+     - serious
+     - The trunk, which the repair never touches, keeps the wires of the
+       detailed route, and only the tree's other rule nets are routed again
+       (``flow/scripts/eco_hold.tcl``).
+     - Runs r19b and r20: the incremental route ends clean, and sign-off's
+       routing and drc checks pass (run record r19).

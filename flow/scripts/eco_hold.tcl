@@ -253,23 +253,28 @@ if { !$route } {
 # The trunk keeps its wires. The repair never touches it, and routed again
 # among the kept wires of run r19 it jogged on M5 within its own double
 # width, which left six Rect Only markers that 50 iterations did not clear.
-# Its wires are those of the detailed route, where double width reaches M5
-# to M7 only and no taper breaks a rule since run r10.
+# Kept with its rule (run r19b), its landings on M2 at a trunk buffer's pins
+# broke the rule's double spacing to the VDD rail, two markers that the
+# router does not repair on a kept wire. The trunk nets therefore lose
+# their rule for this route, so that the router holds them to the LEF's
+# spacing as sign-off's routing check does, and get it back afterwards.
 set rule_nets 0
-set trunk_nets 0
+set trunk_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if { [$net isSpecial] || $rule eq "NULL" || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]] } {
+  if { [$net isSpecial] || $rule eq "NULL" || [$net getWire] eq "NULL" } {
     continue
   }
   if { [$rule getName] eq "omr_clock_trunk" } {
-    incr trunk_nets
+    lappend trunk_nets $net
+    $net setNonDefaultRule NULL
+    set trunk_rule $rule
     continue
   }
   odb::dbWire_destroy [$net getWire]
   incr rule_nets
 }
-puts "eco_hold: $mode, $rule_nets nets with a non-default rule unrouted, $trunk_nets trunk nets kept"
+puts "eco_hold: $mode, $rule_nets nets with a non-default rule unrouted, [llength $trunk_nets] trunk nets kept"
 
 # The router cuts wires at the edges of its tiles, which lie on the gcell
 # grid. A cut that lands on a pin of its own net away from the access point
@@ -337,7 +342,7 @@ proc pin_shapes { iterm } {
 
 set cut_nets {}
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" || $net in $trunk_nets } {
     continue
   }
   set ends [cut_ends [$net getWire]]
@@ -403,6 +408,9 @@ if { $violations > 0 } {
 }
 if { ![design_is_routed] } {
   utl::error FLW 955 "eco_hold: the design has unrouted nets"
+}
+foreach net $trunk_nets {
+  $net setNonDefaultRule $trunk_rule
 }
 
 filler_placement $::env(FILL_CELLS)
