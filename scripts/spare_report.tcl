@@ -23,7 +23,7 @@ set cells    0
 set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] } {
+  if { [$master isBlock] || [$master getType] eq "CORE_SPACER" } {
     continue
   }
   incr cells
@@ -42,7 +42,7 @@ if { [dict size $clusters] == 0 } {
 set spares [tcl::mathop::+ {*}[dict values $types]]
 
 puts "spare_report: $::env(OMR_DB)"
-puts [format "spare_report: %d cells, %d without the %d spares (%.2f%%, %.1f um2)" \
+puts [format "spare_report: %d cells without fill and decap, %d without the %d spares (%.2f%%, %.1f um2)" \
   $cells [expr {$cells - $spares}] $spares [expr {100.0 * $spares / $cells}] $spare_area]
 puts ""
 puts [format "%-10s %6s" type count]
