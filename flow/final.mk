@@ -15,3 +15,8 @@ export PRE_FINAL_REPORT_TCL = $(OMR_FLOW)/scripts/final_layer_rc.tcl
 # this script's extraction read -0.2 ps, and flat timing at the top reads
 # hold a few ps worse again.
 export OMR_ECO_MARGIN = 12
+
+# The routed round buffers the farthest load within 5% of the kit's slew
+# limit on each net, with the extracted wires, halfway from its driver.
+export OMR_ECO_SLEW_LIMIT_PS = 320
+export OMR_ECO_SLEW_BUFFER   = BUFx4_ASAP7_75t_L

@@ -83,6 +83,7 @@ set route  [expr {[info exists ::env(OMR_ECO_ROUTE)] ? $::env(OMR_ECO_ROUTE) : 1
 
 hold_figures before
 
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -96,6 +97,63 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+
+# In the routed round, a net whose load pins come within 5% of the slew
+# limit with the extracted wires gets a buffer halfway along the wire from
+# its driver to the farthest of those pins, which takes that pin alone. Run
+# r19c left one scan hop of 105 um (u_decision to u_match_bg, an SDFHx1
+# driving an SI pin) at 0.333 ns at SS in sign-off against the limit of
+# 0.32 ns, which the repairs over estimated wires had passed. The flow's
+# extraction read the same 333.4 ps.
+set slew_buffers 0
+if { $route } {
+  set limit $::env(OMR_ECO_SLEW_LIMIT_PS)
+  set_max_transition [expr {0.95 * $limit}] [current_design]
+  tee -quiet -variable slew_report { report_check_types -max_slew -violators }
+  set_max_transition $limit [current_design]
+
+  # Farthest slow load of each net
+  set farthest {}
+  foreach line [split $slew_report "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $pin eq "NULL" || $pin eq "" } {
+      utl::error FLW 956 "eco_hold: no pin $name, which is near its slew limit"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+      continue
+    }
+    set box [[$net getFirstOutput] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box [$iterm getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if { ![dict exists $farthest [$net getName]] || [lindex [dict get $farthest [$net getName]] 0] < $distance } {
+      dict set farthest [$net getName] [list $distance $pin $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+  }
+
+  dict for {net_name entry} $farthest {
+    lassign $entry distance pin name x y
+    set buffer omr_slew_$slew_buffers
+    insert_buffer -load_pins [list $pin] -buffer_cell $::env(OMR_ECO_SLEW_BUFFER) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco_hold: %s, %s on %s halfway to %s, %.1f um from its driver" \
+      $mode $buffer $net_name $name [ord::dbu_to_microns $distance]]
+    incr slew_buffers
+  }
+  puts "eco_hold: $mode, $slew_buffers slew buffers"
 }
 
 if { [sta::worst_slack -min] < $margin } {
