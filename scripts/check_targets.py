@@ -220,10 +220,15 @@ def read_settings(config_path):
 # Checks, each yielding (passed, item, detail)
 # ----------------------------------------------------------------------------
 
+def standard_cells(facts):
+    # Fill and decap cells are left out, so that placed and routed databases count alike
+    return [inst for inst in facts["instances"] if not inst["block"] and not inst["type"].startswith("CORE_SPACER")]
+
+
 def check_utilization(facts, settings):
-    cells = [inst for inst in facts["instances"] if not inst["block"]]
+    cells = standard_cells(facts)
     spares = [inst for inst in cells if inst["name"].startswith("spare_")]
-    yield "note", "cells", f"{len(cells)} standard cells placed, {len(cells) - len(spares)} without the {len(spares)} spares"
+    yield "note", "cells", f"{len(cells)} standard cells without fill and decap, {len(cells) - len(spares)} without the {len(spares)} spares"
     core = facts["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(inst["area"] for inst in facts["instances"] if not inst["type"].startswith("CORE_SPACER"))
@@ -407,10 +412,10 @@ def check_spares(facts, settings):
     yield not wrong and not others, "spares/mix", (f"{len(clusters)} clusters of {sum(SPARE_MIX.values())} cells"
         if not wrong and not others else f"{len(wrong)} clusters off the mix, such as {wrong[0] if wrong else '-'}; {others} cells of other types")
     yield "note", "spares/types", ", ".join(f"{kind} {count}" for kind, count in total.items())
-    cells = sum(not inst["block"] for inst in facts["instances"])
+    cells = len(standard_cells(facts))
     share = 100 * len(spares) / cells
     low, high = SPARE_SHARE_PCT
-    yield low <= share <= high, "spares/share", f"{len(spares)} of {cells} placed cells, {share:.2f}% (target {low:g} to {high:g}%)"
+    yield low <= share <= high, "spares/share", f"{len(spares)} of {cells} standard cells, {share:.2f}% (target {low:g} to {high:g}%)"
 
     # Compact clusters, and every register within reach of one
     centres = {}
