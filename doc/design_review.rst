@@ -469,10 +469,15 @@ fixed ahead of the run that covers it.
        trunk routed again among the kept wires jogged on M5 within its own
        double width (``clk_trunk_0_net`` at y = 21.8 and 40.3 um in the
        previous-frame channel), and six Rect Only markers stayed from the
-       sixth iteration to the fiftieth, when the run was stopped.
+       sixth iteration to the fiftieth, when the run was stopped. Kept with
+       its rule instead (run r19b), the trunk's M2 landings at the pins of
+       ``clk_trunk_1`` broke the rule's double spacing to the VDD rail, two
+       markers that the router does not repair on a kept wire.
      - serious
      - The trunk, which the repair never touches, keeps the wires of the
-       detailed route, and only the tree's other rule nets are routed again
+       detailed route and loses its rule for the repair's route, so that
+       the router holds it to the LEF's spacing, as sign-off's routing
+       check holds every rule net. The rule is put back afterwards. The
+       tree's other rule nets are routed again whole
        (``flow/scripts/eco_hold.tcl``).
-     - Runs r19b and r20: the incremental route ends clean, and sign-off's
-       routing and drc checks pass (run record r19).
+     - Runs r19c and r21 (run record r19).
