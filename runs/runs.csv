@@ -23,3 +23,8 @@ r15,a1f2a7a,3x3,final,56908,7551.9,54.8,7.7,0,2.5,0,0,r17_route.rst,clean build 
 r16,f09c486,3x3,final,,,,,,,,,r17_route.rst,routed-database hold repair on a copy of run r15; stopped during its route once run r17 was chosen
 r17,7f91b71,3x3,final,55213,7428.4,54.4,18.6,0,10.4,0,0,r17_route.rst,run r14 to detailed route (same stage inputs by content) and the final stage of 7f91b71 with the routed-database hold repair on by default (372 buffers; route clean at iteration 5): whole sign-off SIGNOFF PASS (27 checks) and every project check passes; 1963 hold buffers (823 port 292 scan 848 functional); shift clock gates 23.2 ps SS and 10.6 ps FF; shift SS insertion 349.4 ps
 r18,7f91b71,3x3,final,55213,7428.4,54.4,18.6,0,10.4,0,0,r17_route.rst,clean build of 7f91b71 from an empty build folder: routed database DEF and final netlist identical to run r17; whole sign-off SIGNOFF PASS (28 checks with the record check against runs/signoff.csv) and every project check passes with run r17 figures
+r19,82dafba,3x3,final,,,,,,,0,6,r19_spares.rst,spare clusters after detailed placement (35 clusters and 665 cells; placement otherwise that of r17); first start at f565d5a stopped in the tree stage on a spare flop's tied clock; tree global and detailed route clean; the routed-database hold repair stopped at iteration 50 with 6 Rect Only markers on the rerouted clock trunk (M5)
+r19b,833a3eb,3x3,final,,,,,,,0,2,r19_spares.rst,final stage on r19's routed database with the trunk's wires kept with their rule: 2 Metal Spacing markers (rule spacing to VDD at clk_trunk_1 on M2); stopped
+r19c,df0b43d,3x3,final,55889,7507.1,54.7,28.4,0,10.8,0,0,r19_spares.rst,final stage on r19's routed database with the trunk's wires kept and its rule lifted for the route: clean at iteration 5; whole sign-off failed electrical only (one scan hop of 105 um at 333.4 ps slew against 320 at SS) and the target check's spare share (fill cells counted)
+r20,833a3eb,3x3,detailed route,,,,,,,,,r19_spares.rst,clean build; stopped in its detailed route once r19b showed that its final stage would stop
+r21,df0b43d,3x3,detailed route,,,,,,,0,0,r19_spares.rst,clean build from an empty build folder: every stage database from the floorplan to detailed route identical to r19's (5_route.odb 0e774fe5); stopped after detailed route since its final stage was that of an earlier commit
