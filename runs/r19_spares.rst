@@ -12,7 +12,9 @@ Run record r19: spare cells, tree stage and trunk in the hold repair
 
 Release 1.2 adds spare cell clusters to the placement (Sechelt-OMR block
 specification, section 8.8) and analyses power and drop with the locked
-macro powers. The runs below decided it. Every build ran at twelve threads.
+macro powers. The runs below decided it. Every build ran at twelve threads. Runs r19 to
+r21 ran on one machine; run r22 ran on a machine of the same kind laid
+anew, with none of the earlier build folders left.
 
 =====  ===========  ==========================================================
 Run    Commit       Build and outcome
@@ -26,7 +28,11 @@ r19b   ``833a3eb``  final stage on run r19's routed database, trunk wires
                     kept with their rule: stopped at two markers
 r19c   ``df0b43d``  final stage on run r19's routed database, trunk wires
                     kept with their rule lifted for the route
-r21    ``df0b43d``  clean build of the release commit, ``make signoff``
+r21    ``df0b43d``  clean build from an empty folder; every stage database to
+                    detailed route equal to run r19's; stopped after the
+                    route, since its final stage was that of run r19c
+r22    ``6fc2c7e``  clean checkout, empty build folder, ``make signoff
+                    NUM_CORES=12`` and the release run: SIGNOFF PASS
 =====  ===========  ==========================================================
 
 Run r20, a clean build of ``833a3eb``, was stopped in its detailed route once
@@ -171,3 +177,132 @@ that step finds this net alone::
 
 The target check now counts standard cells without fill and decap, which
 reads 665 of 59,635 cells (1.12%) on run r19c's routed database.
+
+6. Run r22, the release build
+=============================
+
+Run r22 cloned commit ``6fc2c7e`` into an empty folder, linked ``build`` to
+an empty folder and ran ``make signoff NUM_CORES=12``, with the lock folder
+beside the checkout. The flow took 1 h 30 min from synthesis to GDS
+(detailed route 36 min, the final stage with the routed-database repair
+30 min) and ``scripts/run_signoff.sh`` 14 min; ``make`` ended after
+6,230 s with::
+
+   SIGNOFF PASS omr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   run_signoff: PASS
+
+Its databases are not bit-identical to those of run r19: the global
+placement already has another hash (``783f5e5a`` against ``3573933e``), and
+the routed database is ``a234144d`` against ``0e774fe5``. The spare
+placement gave the same 35 clusters of 19 cells and the same farthest register
+(18.1 um) as run r19, and the detailed route
+ended with no violation. The routed-database repair found the same slow
+scan hop, added the slew buffer and 62 hold buffers in the functional mode
+and 332 in shift, and routed 870 nets clean at iteration 5::
+
+   eco_hold: func, omr_slew_0 on net2795 halfway to u_match_bg/match_error[83]$_DFF_P_/SI, 116.1 um from its driver
+   eco_hold: func, 117 nets with a non-default rule unrouted, 2 trunk nets kept
+   eco_hold: func, 0 routing violations
+   eco_hold: func   after slow   hold worst    +30.0 ps, total       +0.0 ps, setup worst    +28.4 ps
+   eco_hold: func   after fast   hold worst    +11.5 ps, total       +0.0 ps, setup worst   +264.8 ps
+
+Sign-off's figures: setup +28.4 ps (func SS,
+``u_guide_lines/middle_chroma[7]`` to a tap's ``stage1_color_distance[9]``),
+hold +11.5 ps (FF, in both modes), power 42.82 mW on the workload at TT,
+drop 0.97% on VDD (6.82 mV) and 1.41% on VSS (9.85 mV), both at
+``u_guide_line1`` on the west edge. The project checks gave::
+
+   hold_buffers: 1974 repair buffers in 142087 instances, 141422 without the 665 spares
+   hold_buffers: port_input    823
+   hold_buffers: scan_input    296
+   hold_buffers: functional    855
+   note  cells/placed                 56629 standard cells without fill and decap, 55964 without the 665 spares
+   note  cells                        59636 standard cells without fill and decap, 58971 without the 665 spares
+   pass  spares/share                 665 of 59636 standard cells, 1.12% (target 0.5 to 2%)
+   pass  spares/spread                6158 registers, farthest 18.1 um from a cluster (g_tap_col\[0\].g_tap_row\[2\].u_tap/tap_weight\[0\]$_DFF_P_; at most 20)
+   check_targets: PASS (build/omr/results/asap7/omr/base/6_final.odb)
+
+``make spare-report`` on the routed database lists the 35 clusters, from 4
+registers (``spare_x4y0`` on the south edge) to 424 (``spare_x4y2``) nearest
+each, and the farthest register of each cluster from 4.7 to 18.1 um.
+
+The release run on the same database, ``signoff run signoff/omr.toml
+--release -j 12``, took 495 s and ended with the release bars set
+(``"release": true``), the lock check comparing the lock folder, and the
+record check against ``runs/signoff.csv`` of the commit (release 1.1's
+figures with the new power)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS omr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A whole sign-off run with ``--record`` on the same database then renewed
+``runs/signoff.csv`` with run r22's figures.
+
+7. Against release 1.1
+======================
+
+Release 1.1 is run r17 (commit ``7f91b71``); its power and drop are given
+as ``signoff run --only power,ir`` read them on its database with the
+locked limits of release 1.2. The clock figures are those of
+``scripts/clock_report.tcl`` with the flow's extraction, one corner a
+session. The cell counts leave out the seven macros and the fill and decap
+cells.
+
+=================================  =====================  =====================
+Figure                             r17 (release 1.1)      r22 (release 1.2)
+=================================  =====================  =====================
+setup, worst                       +18.6 ps (func SS)     +28.4 ps (func SS)
+hold, worst                        +10.4 ps (FF)          +11.5 ps (FF)
+power, workload at TT              42.81 mW               42.82 mW
+static drop VDD, VSS               0.97%, 1.41%           0.97%, 1.41%
+placed standard cells              55,964                 56,629 (55,964 and
+                                                          665 spares)
+routed standard cells, no fill     58,959                 59,636 (58,971 and
+                                                          665 spares)
+cell area, no macros               7,428.4 um2            7,507.2 um2
+wire length                        287,640 um             288,380 um
+hold buffers                       1,963                  1,974
+  on port inputs                   823                    823
+  on scan inputs                   292                    296
+  functional                       848                    855
+SLVT share                         26.0%                  25.7%
+insertion func SS, FF              337.1, 232.1 ps        340.0, 234.4 ps
+insertion shift SS, FF             349.4, 232.1 ps        348.1, 234.4 ps
+skew func SS, FF                   26.6, 25.7 ps          27.4, 27.3 ps
+skew shift SS, FF                  39.1, 25.7 ps          36.0, 27.3 ps
+gate imbalance func SS, FF         11.1, 10.7 ps          11.2, 12.8 ps
+gate imbalance shift SS, FF        23.2, 10.6 ps          20.1, 12.7 ps
+port offset func SS, FF            12.0, 14.0 ps          12.7, 14.2 ps
+port offset shift SS, FF           25.5, 15.3 ps          23.2, 16.4 ps
+SRAM lead func SS                  49.2 to 64.9 ps        49.2 to 67.7 ps
+SRAM lead func FF                  28.6 to 42.7 ps        30.7 to 43.9 ps
+kernel-tap slices                  1,542 of 1,542         1,542 of 1,542
+router violations                  0                      0
+=================================  =====================  =====================
+
+Setup, hold, drop, slices and routing are as release 1.1 has them or
+better. The clock of the functional mode is not: its insertion delay is
+2.9 ps (SS) and 2.3 ps (FF) longer, its skew 0.8 and 1.6 ps larger, the gate
+imbalance at FF 2.1 ps larger and the widest SRAM lead at SS 2.8 ps further
+from 50 ps. Nor is the shift mode at FF (gate imbalance 2.1 ps and port
+offset 1.1 ps larger); the shift mode at SS is better in insertion, skew,
+gate imbalance and port offset. Every figure is
+within its limit. The spares take free sites beside the registers before
+the tree is built, so the tree's buffers are legalized into a placement
+with less room; that is a likely cause, which was not traced to
+particular buffers here.
+
+8. Not checked
+==============
+
+- No check compares the clock tree's wires of the routed database before
+  and after the routed-database repair; the trunk is kept by the repair and
+  the clock figures are read after it only.
+- The spread check measures from each register to the nearest cluster's
+  centre only. Whether a register has a second cluster within 20 um is not
+  checked; a change whose gates lie beyond one cluster's 19 cells needs the
+  next cluster, which can be further.
+- Run r22's databases differ from run r19's, so the bad-input cases of
+  ``tests/flow/run_bad_inputs.sh`` ran on run r19's placement and not on run
+  r22's.

@@ -28,3 +28,4 @@ r19b,833a3eb,3x3,final,,,,,,,0,2,r19_spares.rst,final stage on r19's routed data
 r19c,df0b43d,3x3,final,55889,7507.1,54.7,28.4,0,10.8,0,0,r19_spares.rst,final stage on r19's routed database with the trunk's wires kept and its rule lifted for the route: clean at iteration 5; whole sign-off failed electrical only (one scan hop of 105 um at 333.4 ps slew against 320 at SS) and the target check's spare share (fill cells counted)
 r20,833a3eb,3x3,detailed route,,,,,,,,,r19_spares.rst,clean build; stopped in its detailed route once r19b showed that its final stage would stop
 r21,df0b43d,3x3,detailed route,,,,,,,0,0,r19_spares.rst,clean build from an empty build folder: every stage database from the floorplan to detailed route identical to r19's (5_route.odb 0e774fe5); stopped after detailed route since its final stage was that of an earlier commit
+r22,6fc2c7e,3x3,final,55890,7507.2,54.7,28.4,0,11.5,0,0,r19_spares.rst,"clean checkout of 6fc2c7e, build folder empty: make signoff NUM_CORES=12 in 1 h 44 min, SIGNOFF PASS (29 checks) and every project check passes; release run SIGNOFF PASS (29 checks, lock and record included); 1974 hold buffers (823 port 296 scan 855 functional) and 1 slew buffer; databases not bit-identical to r19 (global placement 783f5e5a); release 1.2"

@@ -2,16 +2,16 @@ name,figure,value
 omr,bench_cycles,17753
 omr,bench_mask_latency_cycles,15
 omr,bench_pixels_per_kcycle,994.5
-omr,cell_area_um2,7428.41
+omr,cell_area_um2,7507.24
 omr,core_area_um2,25895.2
 omr,die_area_um2,26595.1
 omr,excepted_endpoints,316
 omr,exceptions,10
-omr,hold_slack_ns,0.010362
+omr,hold_slack_ns,0.011508
 omr,max_delays_ns,1
 omr,period_ns,1
-omr,power_mw,42.8115
-omr,setup_slack_ns,0.018593
+omr,power_mw,42.8165
+omr,setup_slack_ns,0.028387
 omr,synth_cells,53569
 omr,timed_endpoints,32365
-omr,wire_length_um,287640
+omr,wire_length_um,288377
