@@ -480,4 +480,4 @@ fixed ahead of the run that covers it.
        check holds every rule net. The rule is put back afterwards. The
        tree's other rule nets are routed again whole
        (``flow/scripts/eco_hold.tcl``).
-     - Runs r19c and r21 (run record r19).
+     - Runs r19c and r22 (run record r19).

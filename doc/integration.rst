@@ -16,14 +16,15 @@ ports, registers and their rules are given in the Sechelt-OMR interface
 description, and its structure and budgets in the Sechelt-OMR block
 specification.
 
-The figures in these notes come from run r17, the routed build that the
-release is made from and that the views of section 9 were written from,
-unless a row names another run. Run r17 is signed off. Its whole sign-off run
-gives the verdict PASS, with 27 checks passed and none failed. The checks
-lock, frozen, antenna, rebuilt, levels, faults and record do not apply to the
-block. After sign-off extraction, the worst slack over both modes and all
-corners is +18.6 ps for setup (func SS) and +10.4 ps for hold (FF, in both
-modes). Every one of the project's own checks passes.
+The figures in these notes come from run r22, the routed build of release
+1.2 that the views of section 9 were written from, unless a row names
+another run. Run r22 is signed off: ``make signoff`` on a clean checkout of
+commit ``6fc2c7e`` ends in ``SIGNOFF PASS omr: 29 passed``, and the
+release run on its database passes too. The checks frozen, antenna,
+rebuilt, levels and faults do not apply to the block. After sign-off
+extraction, the worst slack over both modes and all corners is +28.4 ps
+for setup (func SS) and +11.5 ps for hold (FF, in both modes). Every one of
+the project's own checks passes.
 
 2. Outline, pins and macros
 ===========================
@@ -32,22 +33,24 @@ modes). Every one of the project's own checks passes.
 -----------
 
 The outline is derived in the Sechelt-OMR block specification, section 8.2.
-The values of run r17 are listed below. Runs r09 to r17 share one
-placement. The cell counts include the macros and leave out the fill cells.
+The values of run r22 are listed below. Runs r09 to r21 share one
+placement of the logic; run r19 added the spare cells to it, and run r22
+rebuilt it from the same settings. The cell
+counts include the macros and leave out the fill and decap cells.
 
 ========================  ==============================  ====================
 Item                      Value                           Source
 ========================  ==============================  ====================
 die                       163.08 x 163.08 um              set in the flow
 core                      1.08 to 162.00 um in x and y    set in the flow
-utilization               53.1% (54.4% routed)            placed, run r17
-placed cells              55,971 (52,225 without tap      placed, run r17
-                          cells)
-cells after routing       58,966 (55,220 without tap      routed, run r17
-                          cells)
+utilization               53.4% (54.7% routed)            placed, run r22
+placed cells              56,636 (52,890 without tap      placed, run r22
+                          cells), 665 of them spares
+cells after routing       59,643 (55,897 without tap      routed, run r22
+                          cells), 665 of them spares
 signal layers             M2 to M7                        set in the flow
-power grid                M1 and M2 rails to M9 straps    routed, run r17
-supply pins               VDD and VSS straps on M8, M9    abstract, run r17
+power grid                M1 and M2 rails to M9 straps    routed, run r22
+supply pins               VDD and VSS straps on M8, M9    abstract, run r22
 ========================  ==============================  ====================
 
 2.2 Pins
@@ -97,22 +100,22 @@ need no phase relation.
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore balance the insertion
 delay below against the registers that talk to the block. The figures are
-those of ``scripts/clock_report.tcl`` on the routed database of run r17 in
+those of ``scripts/clock_report.tcl`` on the routed database of run r22 in
 the functional mode, with the flow's extraction.
 
 =====================================  ========  ========  ==========
 Item                                   SS        FF        Limit
 =====================================  ========  ========  ==========
-insertion delay, core flops            337.1 ps  232.1 ps  350 ps
-skew, core flops                       26.6 ps   25.7 ps   80 ps
-port registers from mean arrival       12.0 ps   14.0 ps   30 ps
+insertion delay, core flops            340.0 ps  234.4 ps  350 ps
+skew, core flops                       27.4 ps   27.3 ps   80 ps
+port registers from mean arrival       12.7 ps   14.2 ps   30 ps
 =====================================  ========  ========  ==========
 
 The Liberty models of section 9 carry the block's clock latency as minimum
 and maximum clock tree path arcs of ``clk`` and ``pclk``, without derates, so
 the chip must time them with propagated clocks. For the rising edge of
-``clk`` these arcs span 219.6 to 308.8 ps in the SS model and 150.6 to
-214.9 ps in the FF model of run r17.
+``clk`` these arcs span 217.9 to 311.6 ps in the SS model and 150.7 to
+217.1 ps in the FF model of run r22.
 
 3.2 Resets
 ----------
@@ -225,7 +228,7 @@ The chip's supply connects to the block's VDD and VSS pins, which are the M8
 and M9 straps of its grid (Sechelt-OMR block specification, section 8.7). In
 the database only the M9 straps are block terminals. The abstract LEF also
 makes the M8 straps pins, so that the chip can connect on either layer. The
-straps of run r17 are listed below.
+straps of run r22 are listed below.
 
 ===  =====  ======  ======  =======  =======================  ================
 Net  Layer  Straps  Width   Pitch    First strap              Extent
@@ -258,11 +261,13 @@ VSS   52.08, 100.08, 148.08   50, 100, 150
 ====  ======================  ======================
 
 The chip's bump map must provide at least these bumps, one of each rail over
-the window banks (x = 1.1 to 96.0 um, y = 1.1 to 85.1 um). With them, run r17
-reached a static drop of 1.19% on VDD (8.3 mV) and 1.74% on VSS (12.2 mV),
+the window banks (x = 1.1 to 96.0 um, y = 1.1 to 85.1 um). With them, run r22
+reached a static drop of 0.97% on VDD (6.82 mV) and 1.41% on VSS (9.85 mV),
 both at ``u_guide_line1`` on the west edge (x = 5.26 um). The limit is met.
-The analysis counts 42.8 mW of macro power, more than the requirements assume
-(section 11).
+The analysis counts 28.0 mW of macro power: each window bank's view gives
+2.83 mW and 0.7 mW is added to it, and the three 128x64 macros are taken at
+their views' 13.9 mW in all, above the 1.2 mW each that the requirements
+assume (Sechelt-OMR block specification, section 10).
 
 8. Test mode
 ============
@@ -283,7 +288,7 @@ Port            Dir  Width  Use
 ``scan_out``    out  8      chain outputs, chain k ends at ``scan_out[k]``
 ==============  ===  =====  ================================================
 
-The 8 chains hold 769 or 770 flops each in run r17. The four reset
+The 8 chains hold 769 or 770 flops each in run r22, and no spare flop is on a chain. The four reset
 synchronizer flops have an asynchronous reset and no scan twin, so they are
 on no chain. The data synchronizer flops (14 first stages and their second
 stages) are scan flops on the chains, and no chain ends on a first stage.
@@ -308,7 +313,7 @@ cover test mode (section 9.2).
 
 ``make views`` writes the views below from a final database into one folder,
 each in its own tool session. They are rebuilt from the repository and never
-committed. The folder of run r17 was written from the signed-off database
+committed. The folder of run r22 was written from the signed-off database
 ``build/omr/results/asap7/omr/base/6_final.odb``.
 
 ================  ===========================================  =============
@@ -336,19 +341,19 @@ M8 and M9 only, between the supply pins. The block's timing does not include
 coupling to such wires. The abstract also covers the threshold-voltage
 implant layers, which the cells' own views obstruct.
 
-The GDS note of run r17 lists ``fakeram_256x128`` (4 placed),
+The GDS note of run r22 lists ``fakeram_256x128`` (4 placed),
 ``fakeregfile_128x64`` (2) and ``fakeram7_128x64`` (1). The kit has no GDS of
 any of them, and the flow writes them as empty cells.
 
 The physical-only cells are the platform's fill cells (``FILLER*``,
-``DECAP*``) and its tap cell ``TAPCELL_ASAP7_75t_L``. In run r17 they are
-86,688 of the 141,908 instances. ``omr.v`` leaves them out and is the same
+``DECAP*``) and its tap cell ``TAPCELL_ASAP7_75t_L``. In run r22 they are
+86,190 of the 142,087 instances. ``omr.v`` leaves them out and is the same
 netlist as the flow's ``6_final.v``.
 
 The platform has one extraction rules file, ``rcx_patterns.rules``, with a
 single process model (index 0) and no corner variants. One extraction
 therefore serves both corners, and ``omr.spef`` is made in its own session
-with it. On run r17 it is identical to the flow's ``6_final.spef`` apart
+with it. On run r22 it is identical to the flow's ``6_final.spef`` apart
 from the date line.
 
 The SDC files are the sign-off constraints of ``constraints/`` as OpenSTA
@@ -372,13 +377,13 @@ uncertainty, so the chip applies its own. Their limits are listed below.
 
 * The clock-to-output arcs are the late ones only. Hold at the chip on paths
   from the block's outputs is therefore optimistic. On the outputs of the
-  read-back check of run r17, the block's own early arrival lay up to
-  128.4 ps (SS) and 71.7 ps (FF) before the model's (the readies and
+  read-back check of run r22, the block's own early arrival lay up to
+  127.7 ps (SS) and 71.9 ps (FF) before the model's (the readies and
   ``mask_valid``). The chip must time hold from these outputs on the netlist
   with ``omr.spef``, or add that margin.
 * The output tables leave out the resistance of the block's wire to the pin
-  under the chip's load. At 5 fF the model of run r17 was up to 3.6 ps (SS)
-  and 4.8 ps (FF) early on the setup side, on ``label_ready``, and the error
+  under the chip's load. At 5 fF the model of run r22 was up to 3.5 ps (SS)
+  and 4.5 ps (FF) early on the setup side, on ``label_ready``, and the error
   grows with the load.
 * Test mode is not modelled. ``test_mode`` and ``scan_en`` have no arcs,
   because the functional constraints hold them at 0.
@@ -394,10 +399,10 @@ uncertainty, so the chip applies its own. Their limits are listed below.
 
 ``make check-views``, the last step of ``make views``, reads every view back
 with a tool and fails on any miss. The checks and their results on the views
-of run r17 are listed below. Every check passed.
+of run r22 are listed below. Every check passed.
 
 ==========  ==================  ==========================================  ===========================
-View        Read with           Compared                                    Run r17
+View        Read with           Compared                                    Run r22
 ==========  ==================  ==========================================  ===========================
 omr.lef     OpenROAD            pin names, directions, layers and shapes    pass, 346 pins
             ``read_lef``        against the database's terminals, size
@@ -406,16 +411,16 @@ omr.lef     OpenROAD            pin names, directions, layers and shapes    pass
 omr.gds     KLayout             top cell and outline against the LEF size,  pass, 450 pin shapes
                                 every LEF pin shape on its pin layer with
                                 its name and label, M8 pins drawn on M8
-omr_phys.v  OpenROAD with the   every master resolved, instance and         pass, 141,908 instances,
+omr_phys.v  OpenROAD with the   every master resolved, instance and         pass, 142,087 instances,
             kit's LEF           physical-only counts against the            no open supply pin
                                 database, no open supply pin
-omr.v       OpenSTA with the    link, every instance with a Liberty cell,   pass, 55,220 instances
+omr.v       OpenSTA with the    link, every instance with a Liberty cell,   pass, 55,897 instances
             cell Liberty of     count equal to the database's less the
             each corner         physical-only cells
-omr.spef    OpenSTA             every driver with loads annotated           pass, 465 unannotated
+omr.spef    OpenSTA             every driver with loads annotated           pass, 1,060 unannotated
                                                                             drivers, none with loads
 omr_*.lib   OpenSTA             model slacks of 18 ports (luma, guide,      pass, largest difference
-                                label, mask, ready and APB) against the     3.55 ps SS, 4.76 ps FF
+                                label, mask, ready and APB) against the     3.52 ps SS, 4.50 ps FF
                                 block's own paths on ``omr.v`` with
                                 ``omr.spef`` at the same corner, setup and
                                 hold of inputs and setup of outputs, rise
@@ -424,6 +429,10 @@ omr_*.sdc   OpenSTA             read on ``omr.v`` without a warning, clock  pass
                                 periods equal to ``constraints/``           ``pclk`` 10000 ps (func),
                                                                             ``clk`` 5000 ps (shift)
 ==========  ==================  ==========================================  ===========================
+
+The unannotated drivers have no loads: 465 of them, as many as in run
+r17, are outputs of the logic, and 595 are the open outputs of the spare
+cells (665 spares less their 70 tie cells, whose outputs have loads).
 
 Both sides of the Liberty comparison use the same clocks, propagated, with
 zero port delays, a 5 fF load and neither derates nor uncertainty. Output
@@ -443,7 +452,7 @@ library has, a SPEF without the parasitics of one loaded net, a functional
 SDC with a port delay on a port the block lacks, and a GDS with the
 ``mask_valid`` pin moved 1 um. On the views of run r06 every case failed with
 its own message and the unmodified copy passed. The script was not run on
-the views of run r17.
+the views of run r17 or run r22.
 
 9.4 Sliced registers
 --------------------
@@ -462,8 +471,8 @@ each vacated slot. ``make check-slices`` failed on that copy with 5 of 1,542
 registers off their slots. ``make place-slices`` put all 1,542 back into
 their stored slots, moved the five logic cells by at most 0.3 um, found no
 placement violation, and the slice check then passed. The test was not run
-on run r17, whose routed database passes the slice check with all 1,542
-registers on their slots.
+on run r17 or run r22, whose routed databases pass the slice check with
+all 1,542 registers on their slots.
 
 10. Spare cells
 ===============
@@ -547,7 +556,7 @@ The views are written and checked from the repository root as follows::
 from ``6_final.gds`` next to it. ``VIEWS_OUT`` defaults to
 ``build/omr/views`` and must lie outside the database's folder, which is
 never written. The logs of the view sessions go to ``work/`` and those of the
-checks to ``check/`` in the views folder. On run r17 with ``NUM_CORES=12``,
+checks to ``check/`` in the views folder. On run r22 with ``NUM_CORES=6``,
 ``make views`` took about 4 minutes, the checks included (about 7 minutes
 with ``NUM_CORES=2`` on run r12).
 
@@ -567,28 +576,36 @@ these notes include.
 12. Open items
 ==============
 
-Run r17 is signed off with the verdict PASS (section 1). Hold and the static
-IR drop are met (sections 1 and 7.2), every chain ends on a ``clk`` flop
-(section 8), and the clock report passes in both modes, the APB domain's
-clock in the shift mode included (clock gates within 23.2 ps of the free
-flops at SS and 10.6 ps at FF). The items below remain open on run r17 and
-bear on integration.
+Run r22 is signed off with the verdict PASS (section 1). Hold and the static
+IR drop are met (sections 1 and 7.2), every chain ends on a ``clk`` flop and
+no spare flop is on a chain (section 8), and the clock report passes in both
+modes, the APB domain's clock in the shift mode included (clock gates within
+20.1 ps of the free flops at SS and 12.7 ps at FF). The items below remain
+open on run r22 and bear on integration.
 
 ==============================  ==================================  ==============================
-Item                            Figure, run r17                     Effect on integration
+Item                            Figure, run r22                     Effect on integration
 ==============================  ==================================  ==============================
-shift-mode insertion delay      349.4 ps at SS over every flop on   none at the chip's functional
+shift-mode insertion delay      348.1 ps at SS over every flop on   none at the chip's functional
                                 ``clk``, against 350 ps; the        timing; the test clock's
-                                latest flops are the APB domain's   insertion at SS is 12 ps above
+                                latest flops are the APB domain's   insertion at SS is 8 ps above
                                                                     the functional one
-macro power in sign-off         42.8 mW of macros in power and      the drop of section 7.2 is
-                                drop, against the 17.6 mW that the  that of the higher figure,
-                                requirements assume                 which the grid meets
+128x64 macro power              the three 128x64 macros are         the drop of section 7.2 is
+                                analysed at their views' 13.9 mW,   that of the higher figure,
+                                above the 1.2 mW each that the      which the grid meets
+                                requirements assume
+functional clock against        insertion 340.0 ps SS and 234.4     the chip balances against the
+release 1.1                     ps FF, 2.9 and 2.3 ps longer than   figures of section 3.1, not
+                                in release 1.1; skew 27.4 and       those of release 1.1
+                                27.3 ps, 0.8 and 1.6 ps larger
 model output hold               late clock-to-output arcs only,     hold from the outputs is
-                                up to 128.4 ps optimistic (SS)      timed flat or with margin
-model output setup under load   up to 4.8 ps optimistic at 5 fF     larger chip loads need a
-                                (FF, ``label_ready``), 0.2 ps       flat check of the outputs
+                                up to 127.7 ps optimistic (SS)      timed flat or with margin
+model output setup under load   up to 4.5 ps optimistic at 5 fF     larger chip loads need a
+                                (FF, ``label_ready``), 0.5 ps       flat check of the outputs
                                 inside the check's tolerance
+spare cell reach                a cluster of 19 cells within 20 um  a change of more gates than a
+                                of each register; a second one is   cluster holds may use a
+                                not checked for                     further one, with longer wires
 SRAM views                      typical-only timing, no layout      the chip's memory views
                                                                     replace the macros
 ==============================  ==================================  ==============================

@@ -4,7 +4,7 @@
    ===========================================================================
 
 .. Written by scripts/integration_tables.tcl (make integration-tables) from
-   the final database of run r17. Write it again from the release
+   the final database of run r22. Write it again from the release
    database rather than editing it.
 
 .. pins

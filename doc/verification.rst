@@ -647,8 +647,8 @@ BUSY and CORE_RESET clear after power-up.
   that both read the same wrong way is not caught.
 - Gate-level simulation (sign-off's gatesim check) and its netlist checks
   (equiv, structure, crossings) ran in the whole sign-off runs of the routed
-  databases r05, r06, r11 to r15 and r17. They passed on r05, r06, r12 to
-  r15 and r17. On r10, in a
+  databases r05, r06, r11 to r15, r17, r19c and r22. They passed on r05,
+  r06, r12 to r15, r17, r19c and r22. On r10, in a
   run of those checks alone, equiv failed on two registers and the workload
   failed at gate level, because the scan restitch after the tree had moved a
   buffer with functional loads; on r11 crossings failed, because three chains
@@ -658,6 +658,6 @@ BUSY and CORE_RESET clear after power-up.
   a netlist change made by a flow script after placement, the hold repair on
   the routed database included, is first seen by sign-off.
 - The scan checks of section 8 ran on the routed databases r05, r06, r11 to
-  r15 and r17 (chain trace, scan shift simulation through every chain) and
-  passed.
+  r15, r17, r19c and r22 (chain trace, scan shift simulation through every
+  chain) and passed.
   The bad-input runs of section 7 were run on placed databases only.
