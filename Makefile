@@ -183,9 +183,13 @@ DB ?= $(RESULTS)/3_place.odb
 check-slices:
 	OMR_DB=$(DB) OMR_FLOW=$(FLOW) $(OPENROAD) $(FLOW)/scripts/check_slices.tcl
 
-# The whole sign-off run and the project's own checks on the final database
+# The whole sign-off run and the project's own checks on the final database,
+# then the same for each metal-only change on it (eco/eco.mk). Both halves
+# run whatever the first one gave.
 signoff: $(STAMPS)/final.done
-	scripts/run_signoff.sh
+	scripts/run_signoff.sh; base=$$?; \
+	  $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	  [ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 # Clock tree figures in both modes at both corners, one corner a session
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
@@ -214,14 +218,20 @@ spare-report:
 # Layout picture of a database, as committed to runs/
 PICTURE_VIEW ?= placement
 PICTURE_HIGHLIGHT ?= spare_*
+PICTURE_LIST ?=
+PICTURE_NETS ?=
 picture:
 	@test -n "$(PNG)" || { echo "error: give PNG=path"; exit 1; }
 	QT_QPA_PLATFORM=offscreen OMR_DB=$(DB) OMR_PNG=$(PNG) OMR_VIEW=$(PICTURE_VIEW) OMR_HIGHLIGHT='$(PICTURE_HIGHLIGHT)' \
+	  OMR_HIGHLIGHT_LIST='$(PICTURE_LIST)' OMR_HIGHLIGHT_NETS='$(PICTURE_NETS)' \
 	  $(OPENROAD) scripts/layout_picture.tcl
 	convert $(PNG) -resize 480x480 -colors 32 $(PNG)
 
 # Hand-off views and the slice placement on their own (flow/views.mk)
 -include $(FLOW)/views.mk
+
+# Metal-only ECOs on the released database (eco/eco.mk)
+-include eco/eco.mk
 
 # =============================================================================
 # Continuous integration
@@ -246,6 +256,9 @@ ci-function:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	signoff run signoff/omr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 	scripts/run_fourstate.sh
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/omr_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco
+	FOURSTATE_OUT=build/eco/$(ECO)/fourstate scripts/run_fourstate.sh $(ECO_SRC)/rtl/*.sv
 
 # The stage reports of ORFS (report_metrics) are skipped in CI, because no
 # CI check reads them and they hold the flow back by several minutes. The

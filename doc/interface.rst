@@ -168,7 +168,7 @@ Address  Name         Type  Fields
 0x004    STATUS       R     listed below
 0x008    BLOCK_ROWS   RW    8:0 HB, frame height in block rows
 0x00C    EDGE_GAIN    RW    7:0 EDGE_GAIN
-0x010    MATCH_GAIN   RW    7:0 MATCH_GAIN
+0x010    MATCH_GAIN   RW    7:0 MATCH_GAIN, 8 OCCLUSION_OFF (release 1.3)
 0x020    BREAKPOINT0  RW    9:0 POS, 23:16 LEVEL, 31:24 SLOPE
 0x024    BREAKPOINT1  RW    as BREAKPOINT0
 0x028    BREAKPOINT2  RW    as BREAKPOINT0
@@ -194,6 +194,13 @@ Bit   Name          Set while
 STATUS bits other than BUSY come from ``clk`` through synchronizers and lag
 by up to three ``pclk`` cycles.
 
+OCCLUSION_OFF came with release 1.3 and is a configuration field like the
+others. With it set in the configuration of a pixel's frame, a mask whose
+decision is cover (2) or uncover (3) leaves with the label background (1)
+and the weight that the decision gave it. Foreground and background masks
+are unchanged, and with the field clear every mask is as in release 1.2.
+Release 1.2 has no such field, and there bit 8 of MATCH_GAIN reads 0.
+
 A ``CONTROL`` write with several bits set performs the first of COMMIT, START
 and FLUSH that is set and ignores the others. A write to STATUS is ignored and
 completes without an error. A START while RUNNING is set changes nothing. HB must be 2 or more, and masks
@@ -210,7 +217,7 @@ Register      Reset       Meaning
 ============  ==========  =================================
 BLOCK_ROWS    270         2160 lines
 EDGE_GAIN     32
-MATCH_GAIN    16
+MATCH_GAIN    16          OCCLUSION_OFF 0
 BREAKPOINT0   0x10FF0010  POS 16, LEVEL 255, SLOPE 16
 BREAKPOINT1   0x089F0070  POS 112, LEVEL 159, SLOPE 8
 BREAKPOINT2   0x045F00F0  POS 240, LEVEL 95, SLOPE 4
@@ -255,6 +262,8 @@ every stream and in every mask of it. The chosen set is the one carried by the
 last COMMIT or RELOAD to have arrived in ``clk`` before that cycle, so a COMMIT
 that arrives in the same cycle as the frame's first item applies to the next
 frame to open.
+From release 1.3 the set includes OCCLUSION_OFF, which is chosen with the
+rest of it.
 
 The block holds the configurations of two frames, one slot for even and one
 for odd frames. A stream that reaches the first item of frame F while the

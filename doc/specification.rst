@@ -298,6 +298,14 @@ rounded half up::
    weight = (max(0, s_label) * 63 + 128) >> 8          (0 to 63)
    mask   = label * 64 + weight
 
+From release 1.3, with OCCLUSION_OFF set in the configuration of the pixel's
+frame, a label of 2 (cover) or 3 (uncover) leaves as 1 (background) with
+the weight above, so the converter's interpolator is never given a
+one-sided label. The field is taken at stage 9 with MATCH_GAIN and carried
+to stage 13 beside the label, so the latency and the mask register are
+unchanged. Foreground and background masks, and every mask with the field
+clear, are as in release 1.2.
+
 6. Registers
 ============
 

@@ -250,6 +250,31 @@ if { $bad_enables > 10 } {
   fail "[expr {$bad_enables - 10}] more scan enables not driven by scan_en"
 }
 
+# Clocked flops without scan: the reset synchronizers, and the spare flops
+# that a metal-only change connected. Their inputs and outputs are not
+# tested by scan.
+set unscanned {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match *DFF* [$master getName]] || [string match SDFH* [$master getName]] } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+    continue
+  }
+  set tied 0
+  foreach iterm [[$clock getNet] getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      set tied 1
+    }
+  }
+  if { !$tied } {
+    lappend unscanned "[plain_name $inst] ([$master getName])"
+  }
+}
+puts "check_chains: [llength $unscanned] clocked flops off the chains, untested by scan: [join $unscanned {, }]"
+
 # =============================================================================
 # Verdict
 # =============================================================================

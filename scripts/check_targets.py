@@ -386,7 +386,7 @@ def spare_type(master):
     return re.sub(r"_ASAP7_75t_\w+$", "", master)
 
 
-def check_spares(facts, settings):
+def check_spares(facts, settings, used=frozenset()):
     spares = [inst for inst in facts["instances"] if inst["name"].startswith("spare_")]
     if not spares:
         yield False, "spares", "no spare cell in the database"
@@ -456,14 +456,34 @@ def check_spares(facts, settings):
     inside = [inst["name"] for inst in spares if any(overlaps(inst["box"], halo) for halo in halos)]
     yield not inside, "spares/halos", f"{len(inside)} spares inside the {len(halos)} macro halos" + (f", such as {inside[0]}" if inside else "")
 
-    # Tie-off, open outputs and dont_touch
+    # Spares that a metal-only change took
+    names = {inst["name"] for inst in spares}
+    unknown = sorted(used - names)
+    if used:
+        yield not unknown, "spares/used", (f"{len(used)} used: " + ", ".join(sorted(used)) if not unknown
+                                           else f"{len(unknown)} listed as used are no spares, such as {unknown[0]}")
+    taken = []
+    for pin in facts["spare_pins"]:
+        if pin["inst"] in used:
+            where = f"{pin['inst']}/{pin['pin']}"
+            if pin["output"] and not pin["loads"]:
+                taken.append(f"{where} drives nothing")
+            elif not pin["output"] and len(pin["drivers"]) != 1:
+                taken.append(f"{where} has {len(pin['drivers'])} drivers")
+    if used:
+        yield not taken, "spares/connected", f"{len(taken)} faults, such as {taken[0]}" if taken else \
+            "every used spare drives a load and every input of it has one driver"
+
+    # Tie-off, open outputs and dont_touch of the others
     kinds = {inst["name"]: spare_type(inst["master"]) for inst in spares}
     faults = []
     for pin in facts["spare_pins"]:
+        if pin["inst"] in used:
+            continue
         where = f"{pin['inst']}/{pin['pin']}"
         cluster = pin["inst"].rsplit("_", 2)[0]
         if kinds[pin["inst"]] in SPARE_TIES:
-            if not pin["net"] or any(not load.startswith(cluster + "_") for load in pin["loads"]):
+            if not pin["net"] or any(not load.startswith(cluster + "_") and load not in used for load in pin["loads"]):
                 faults.append(f"{where} drives more than its own cluster")
         elif pin["output"]:
             if pin["loads"]:
@@ -473,7 +493,7 @@ def check_spares(facts, settings):
         if pin["net"] and not pin["output"] and not pin["net_dont_touch"]:
             faults.append(f"net {pin['net']} is not dont_touch")
     yield not faults, "spares/ties", f"{len(faults)} faults, such as {faults[0]}" if faults else "inputs tied in their cluster, outputs open"
-    loose = [inst["name"] for inst in spares if not inst["dont_touch"]]
+    loose = [inst["name"] for inst in spares if not inst["dont_touch"] and inst["name"] not in used]
     yield not loose, "spares/dont_touch", f"{len(loose)} spares not dont_touch" + (f", such as {loose[0]}" if loose else "")
 
 
@@ -491,6 +511,8 @@ def main():
     parser.add_argument("--placed", help="placed database of the same run: utilization is judged on it, as the "
                                          "floorplan target is set for the placed design, and the database in --db "
                                          "only reports its own")
+    parser.add_argument("--used-spares", help="file that lists the spares a metal-only change connected, one a line: "
+                                              "they are checked as connected, and the others as spares")
     arguments = parser.parse_args()
 
     for path in (arguments.db, arguments.config) + ((arguments.placed,) if arguments.placed else ()):
@@ -498,6 +520,13 @@ def main():
             sys.exit(f"check_targets: FAIL, {path} does not exist")
     settings = read_settings(arguments.config)
     facts = read_database(arguments.db)
+    used = frozenset()
+    if arguments.used_spares:
+        if not Path(arguments.used_spares).is_file():
+            sys.exit(f"check_targets: FAIL, {arguments.used_spares} does not exist")
+        used = frozenset(line.strip() for line in Path(arguments.used_spares).read_text().splitlines() if line.strip())
+        if not used:
+            sys.exit(f"check_targets: FAIL, {arguments.used_spares} lists no spare")
 
     failed = 0
     if arguments.placed:
@@ -512,7 +541,8 @@ def main():
                 print(f"{WORDS[passed]:4}  {item:28} {detail}")
     checks = (check_keepouts, check_ports, check_srams, check_flavours, check_layers, check_scan, check_spares)
     for check in checks if arguments.placed else (check_utilization,) + checks:
-        for passed, item, detail in check(facts, settings):
+        results = check(facts, settings, used) if check is check_spares else check(facts, settings)
+        for passed, item, detail in results:
             word = WORDS[passed]
             failed += passed is False
             print(f"{word:4}  {item:28} {detail}")

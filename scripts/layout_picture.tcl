@@ -30,6 +30,18 @@ if { $view eq "placement" } {
 if { [info exists ::env(OMR_HIGHLIGHT)] && $::env(OMR_HIGHLIGHT) ne "" } {
   puts $channel "select -type Inst -name {$::env(OMR_HIGHLIGHT)} -highlight 0"
 }
+# Cells listed in a file (one name a line) in the first colour, and nets in
+# the second, such as the cells and wires of a metal-only change
+if { [info exists ::env(OMR_HIGHLIGHT_LIST)] && $::env(OMR_HIGHLIGHT_LIST) ne "" } {
+  set list [open $::env(OMR_HIGHLIGHT_LIST)]
+  foreach name [split [string trim [read $list]] "\n"] {
+    puts $channel "select -type Inst -name {$name} -highlight 0"
+  }
+  close $list
+}
+if { [info exists ::env(OMR_HIGHLIGHT_NETS)] && $::env(OMR_HIGHLIGHT_NETS) ne "" } {
+  puts $channel "select -type Net -name {$::env(OMR_HIGHLIGHT_NETS)} -highlight 1"
+}
 # Cells are drawn only at about 0.2 um a pixel or finer.
 set block [ord::get_db_block]
 set resolution [expr {[ord::dbu_to_microns [[$block getDieArea] dy]] / 900.0}]
