@@ -257,6 +257,7 @@ ci-function:
 	signoff run signoff/omr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 	scripts/run_fourstate.sh
 	$(MAKE) --no-print-directory eco-src
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
 	signoff run signoff/omr_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco
 	FOURSTATE_OUT=build/eco/$(ECO)/fourstate scripts/run_fourstate.sh $(ECO_SRC)/rtl/*.sv
 

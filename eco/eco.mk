@@ -20,7 +20,7 @@ ECO_COPIED   := rtl tb tests model design.json
 # The copy's design.json names its files from the project root, where
 # signoff runs, so its paths are rewritten to point into the copy.
 eco-src: $(ECO_SRC)/.done
-$(ECO_SRC)/.done: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null)
+$(ECO_SRC)/.done: $(wildcard $(ECO_DIR)/*) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f 2>/dev/null)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
