@@ -73,7 +73,7 @@ reason = "the acknowledge toggle, the reload request, the reload owed, the synch
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs*committed_set*", "u_config_sync*held_command*", "u_apb_regs/committed_set_occlusion_off_n"]
+from   = ["u_apb_regs*committed_set*", "u_config_sync*held_command*", "u_apb_regs/committed_occlusion_off_n"]
 reason = "the committed set and the command are held in pclk while a request is in flight, and clk loads them only on a new request from u_request_sync; the spare flop that holds OCCLUSION_OFF of the committed set is loaded by the same clock gate and captured by the same capture gate"
 
 # ----------------------------------------------------------------------------

@@ -45,9 +45,9 @@ set flops {
 
 set net_names {
   occlusion_off  u_apb_regs/occlusion_off_n
-  committed_off  u_apb_regs/committed_set_occlusion_off_n
-  captured_off   u_config_sync/config_data_occlusion_off_n
-  pending_off    u_frame_ctrl/pending_config_occlusion_off_n
+  committed_off  u_apb_regs/committed_occlusion_off_n
+  captured_off   u_config_sync/config_occlusion_off_n
+  pending_off    u_frame_ctrl/pending_occlusion_off_n
   slot0_off      u_frame_ctrl/g_slot_0_occlusion_off_n
   slot1_off      u_frame_ctrl/g_slot_1_occlusion_off_n
   copy0_off      u_frame_ctrl/g_copy_0_occlusion_off_n
@@ -511,7 +511,7 @@ dict for {name entry} $placed {
       detach $iterm
     }
   }
-  set net_name [expr {[dict exists $net_names $name] ? [dict get $net_names $name] : "occlusion_off_eco/$name"}]
+  set net_name [expr {[dict exists $net_names $name] ? [dict get $net_names $name] : "occlusion_off_$name"}]
   set net [odb::dbNet_create $block $net_name]
   dict set net_of $name $net
   attach [output_iterm $spare] $net
@@ -670,6 +670,31 @@ note "$rerouted routed nets lose their wires"
 # Route
 # =============================================================================
 
+# The router reads a net with a non-default rule at the default width. In
+# run r23's first route, which kept every such net, it rerouted
+# u_window_prev/capture_clock (a tree net with a rule) to within the LEF
+# spacing of the wide clock trunk on M5, which sign-off's routing check
+# flagged. As in the hold repair of the release flow, the tree's nets with
+# a rule are therefore routed again whole, with their rule, and the trunk
+# keeps its wires but loses its rule for the route, so that the router holds
+# it to the LEF's spacing as sign-off does. It gets its rule back after.
+set trunk_rules {}
+set tree_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { [$net isSpecial] || $rule eq "NULL" || [$net getWire] eq "NULL" } {
+    continue
+  }
+  if { [$rule getName] eq "omr_clock_trunk" } {
+    lappend trunk_rules $net $rule
+    $net setNonDefaultRule NULL
+  } else {
+    odb::dbWire_destroy [$net getWire]
+    incr tree_nets
+  }
+}
+note "[expr {[llength $trunk_rules] / 2}] clock trunk nets kept at the LEF's spacing, $tree_nets tree nets with a rule routed again"
+
 set drc_report [need_env OMR_ECO_DRC]
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 \
   -or_seed 1 -or_k 1
@@ -680,6 +705,10 @@ if { $violations > 0 } {
 }
 if { ![design_is_routed] } {
   utl::error FLW 971 "eco: the design has unrouted nets"
+}
+
+foreach {net rule} $trunk_rules {
+  $net setNonDefaultRule $rule
 }
 
 write_db [need_env OMR_ECO_OUT]

@@ -1,7 +1,39 @@
 diff -ru a/rtl/omr.sv b/rtl/omr.sv
---- a/rtl/omr.sv	2026-12-22 18:23:44.441429844 +0000
-+++ b/rtl/omr.sv	2026-12-22 18:23:44.566418626 +0000
-@@ -194,6 +194,7 @@
+--- a/rtl/omr.sv
++++ b/rtl/omr.sv
+@@ -92,6 +92,8 @@
+   logic         config_update;
+   logic         config_is_commit;
+   omr_config_t  config_data;
++  logic         committed_occlusion_off;
++  logic         config_occlusion_off;
+   logic         flush_command;
+   logic         start_command;
+   logic [7:0]   status_core;
+@@ -113,6 +115,7 @@
+     .command_taken       (command_taken),
+     .command_busy        (command_busy),
+     .committed_set       (committed_set),
++    .committed_occlusion_off (committed_occlusion_off),
+     .core_in_reset       (core_in_reset),
+     .both_in_reset_clear (both_in_reset_clear),
+     .core_status         (core_status)
+@@ -129,12 +132,14 @@
+     .command_taken       (command_taken),
+     .command_busy        (command_busy),
+     .committed_set       (committed_set),
++    .committed_occlusion_off (committed_occlusion_off),
+     .core_in_reset       (core_in_reset),
+     .both_in_reset_clear (both_in_reset_clear),
+     .core_status         (core_status),
+     .config_update       (config_update),
+     .config_is_commit    (config_is_commit),
+     .config_data         (config_data),
++    .config_occlusion_off (config_occlusion_off),
+     .flush_command       (flush_command),
+     .start_command       (start_command),
+     .status_core         (status_core)
+@@ -194,6 +199,7 @@
    logic [7:0]             stage2_edge_gain;
    omr_breakpoint_t [3:0]  stage4_breakpoint;
    logic [7:0]             stage9_match_gain;
@@ -9,7 +41,15 @@ diff -ru a/rtl/omr.sv b/rtl/omr.sv
    logic [11:0]            stage9_match_error_fg;
    logic [11:0]            stage9_match_error_bg;
    logic                   mask_valid_register;
-@@ -251,6 +252,7 @@
+@@ -205,6 +211,7 @@
+     .config_update         (config_update),
+     .config_is_commit      (config_is_commit),
+     .config_data           (config_data),
++    .config_occlusion_off  (config_occlusion_off),
+     .flush_command         (flush_command),
+     .start_command         (start_command),
+     .running               (running),
+@@ -251,6 +258,7 @@
      .stage2_edge_gain      (stage2_edge_gain),
      .stage4_breakpoint     (stage4_breakpoint),
      .stage9_match_gain     (stage9_match_gain),
@@ -17,7 +57,7 @@ diff -ru a/rtl/omr.sv b/rtl/omr.sv
      .stage9_match_error_fg (stage9_match_error_fg),
      .stage9_match_error_bg (stage9_match_error_bg),
      .mask_valid_register   (mask_valid_register)
-@@ -634,6 +636,7 @@
+@@ -634,6 +642,7 @@
      .match_error_fg (stage9_match_error_fg),
      .match_error_bg (stage9_match_error_bg),
      .match_gain     (stage9_match_gain),
@@ -26,9 +66,17 @@ diff -ru a/rtl/omr.sv b/rtl/omr.sv
    );
  
 diff -ru a/rtl/omr_apb_regs.sv b/rtl/omr_apb_regs.sv
---- a/rtl/omr_apb_regs.sv	2026-12-22 18:23:44.441590344 +0000
-+++ b/rtl/omr_apb_regs.sv	2026-12-22 18:23:44.564053619 +0000
-@@ -144,6 +144,7 @@
+--- a/rtl/omr_apb_regs.sv
++++ b/rtl/omr_apb_regs.sv
+@@ -21,6 +21,7 @@
+   input  logic         command_taken,
+   input  logic         command_busy,
+   output omr_config_t  committed_set,
++  output logic         committed_occlusion_off,
+   input  logic         core_in_reset,
+   input  logic         both_in_reset_clear,
+   input  logic [7:0]   core_status
+@@ -144,6 +145,7 @@
    logic [8:0]            block_rows;
    logic [7:0]            edge_gain;
    logic [7:0]            match_gain;
@@ -36,25 +84,31 @@ diff -ru a/rtl/omr_apb_regs.sv b/rtl/omr_apb_regs.sv
    omr_breakpoint_t [3:0] breakpoint;
    logic                  block_rows_clock;
    logic                  edge_gain_clock;
-@@ -182,7 +183,8 @@
+@@ -181,8 +183,12 @@
+     .gated_clk (match_gain_clock)
    );
  
++  // OCCLUSION_OFF came with release 1.3. It is kept beside the
++  // configuration set rather than in it, so that every register of the set
++  // keeps its name and bit in the release 1.2 netlist.
    always_ff @(posedge match_gain_clock) begin
 -    match_gain <= reset ? register_default.match_gain : write_data_q[7:0];
 +    match_gain    <= reset ? register_default.match_gain : write_data_q[7:0];
-+    occlusion_off <= reset ? register_default.occlusion_off : write_data_q[8];
++    occlusion_off <= reset ? 1'b0 : write_data_q[8];
    end
  
    for (genvar index = 0; index < 4; index++) begin : g_breakpoint
-@@ -210,6 +212,7 @@
-   assign registers.block_rows = block_rows;
-   assign registers.edge_gain  = edge_gain;
-   assign registers.match_gain = match_gain;
-+  assign registers.occlusion_off = occlusion_off;
-   assign registers.breakpoint = breakpoint;
+@@ -230,7 +236,8 @@
+   );
+ 
+   always_ff @(posedge committed_clock) begin
+-    committed_set <= registers;
++    committed_set           <= registers;
++    committed_occlusion_off <= occlusion_off;
+   end
  
    // --------------------------------------------------------------------------
-@@ -255,7 +258,7 @@
+@@ -255,7 +262,7 @@
        read_value[7:0] = edge_gain;
      end
      if (hit_match_gain) begin
@@ -63,9 +117,37 @@ diff -ru a/rtl/omr_apb_regs.sv b/rtl/omr_apb_regs.sv
      end
      for (int index = 0; index < 4; index++) begin
        if (hit_breakpoint[index]) begin
+diff -ru a/rtl/omr_config_sync.sv b/rtl/omr_config_sync.sv
+--- a/rtl/omr_config_sync.sv
++++ b/rtl/omr_config_sync.sv
+@@ -22,12 +22,14 @@
+   output logic         command_taken,
+   output logic         command_busy,
+   input  omr_config_t  committed_set,
++  input  logic         committed_occlusion_off,
+   output logic         core_in_reset,
+   output logic         both_in_reset_clear,
+   output logic [7:0]   core_status,
+   output logic         config_update,
+   output logic         config_is_commit,
+   output omr_config_t  config_data,
++  output logic         config_occlusion_off,
+   output logic         flush_command,
+   output logic         start_command,
+   input  logic [7:0]   status_core
+@@ -201,7 +203,8 @@
+   );
+ 
+   always_ff @(posedge capture_clock) begin
+-    config_data <= committed_set;
++    config_data          <= committed_set;
++    config_occlusion_off <= committed_occlusion_off;
+   end
+ 
+   always_ff @(posedge clk) begin
 diff -ru a/rtl/omr_decision.sv b/rtl/omr_decision.sv
---- a/rtl/omr_decision.sv	2026-12-22 18:23:44.442068499 +0000
-+++ b/rtl/omr_decision.sv	2026-12-22 18:23:44.566794449 +0000
+--- a/rtl/omr_decision.sv
++++ b/rtl/omr_decision.sv
 @@ -9,6 +9,7 @@
    input  logic [11:0]      match_error_fg,
    input  logic [11:0]      match_error_bg,
@@ -94,9 +176,17 @@ diff -ru a/rtl/omr_decision.sv b/rtl/omr_decision.sv
  
    assign mask = stage14_mask;
 diff -ru a/rtl/omr_frame_ctrl.sv b/rtl/omr_frame_ctrl.sv
---- a/rtl/omr_frame_ctrl.sv	2026-12-22 18:23:44.442180970 +0000
-+++ b/rtl/omr_frame_ctrl.sv	2026-12-22 18:23:44.565730037 +0000
-@@ -73,6 +73,7 @@
+--- a/rtl/omr_frame_ctrl.sv
++++ b/rtl/omr_frame_ctrl.sv
+@@ -13,6 +13,7 @@
+   input  logic                   config_update,
+   input  logic                   config_is_commit,
+   input  omr_config_t            config_data,
++  input  logic                   config_occlusion_off,
+   input  logic                   flush_command,
+   input  logic                   start_command,
+   output logic                   running,
+@@ -73,6 +74,7 @@
    output logic [7:0]             stage2_edge_gain,
    output omr_breakpoint_t [3:0]  stage4_breakpoint,
    output logic [7:0]             stage9_match_gain,
@@ -104,7 +194,50 @@ diff -ru a/rtl/omr_frame_ctrl.sv b/rtl/omr_frame_ctrl.sv
    output logic [11:0]            stage9_match_error_fg,
    output logic [11:0]            stage9_match_error_bg,
    output logic                   mask_valid_register
-@@ -606,11 +607,13 @@
+@@ -86,6 +88,7 @@
+   logic        pending_valid;
+   logic        pending_clock;
+   omr_config_t pending_config;
++  logic        pending_occlusion_off;
+ 
+   assign commit_arrives = config_update & config_is_commit;
+ 
+@@ -107,7 +110,8 @@
+   );
+ 
+   always_ff @(posedge pending_clock) begin
+-    pending_config <= config_data;
++    pending_config        <= config_data;
++    pending_occlusion_off <= config_occlusion_off;
+   end
+ 
+   // --------------------------------------------------------------------------
+@@ -200,8 +204,11 @@
+     end
+   end
+ 
++  logic [1:0] slot_occlusion_off;
++
+   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+     omr_config_t slot_register;
++    logic        occlusion_off;
+ 
+     omr_clock_gate u_slot_gate (
+       .clk       (clk),
+@@ -212,9 +219,11 @@
+ 
+     always_ff @(posedge slot_clock[slot]) begin
+       slot_register <= pending_config;
++      occlusion_off <= pending_occlusion_off;
+     end
+ 
+-    assign slot_config[slot] = slot_register;
++    assign slot_config[slot]        = slot_register;
++    assign slot_occlusion_off[slot] = occlusion_off;
+   end
+ 
+   // --------------------------------------------------------------------------
+@@ -606,11 +615,13 @@
    logic [1:0]                   copy_clock;
    logic [1:0][7:0]              copy_edge_gain;
    logic [1:0][7:0]              copy_match_gain;
@@ -118,29 +251,30 @@ diff -ru a/rtl/omr_frame_ctrl.sv b/rtl/omr_frame_ctrl.sv
      omr_breakpoint_t [3:0] breakpoint;
  
      omr_clock_gate u_copy_gate (
-@@ -622,12 +625,14 @@
+@@ -622,12 +633,14 @@
  
      always_ff @(posedge copy_clock[copy]) begin
        edge_gain  <= slot_config[copy].edge_gain;
 -      match_gain <= slot_config[copy].match_gain;
 -      breakpoint <= slot_config[copy].breakpoint;
 +      match_gain    <= slot_config[copy].match_gain;
-+      occlusion_off <= slot_config[copy].occlusion_off;
++      occlusion_off <= slot_occlusion_off[copy];
 +      breakpoint    <= slot_config[copy].breakpoint;
      end
  
      assign copy_edge_gain[copy]  = edge_gain;
-     assign copy_match_gain[copy] = match_gain;
+-    assign copy_match_gain[copy] = match_gain;
++    assign copy_match_gain[copy]    = match_gain;
 +    assign copy_occlusion_off[copy] = occlusion_off;
      assign copy_breakpoint[copy] = breakpoint;
    end
  
-@@ -667,6 +672,16 @@
+@@ -667,6 +680,16 @@
    assign stage4_breakpoint   = copy_breakpoint[stage_select[4]];
    assign stage9_match_gain   = copy_match_gain[stage_select[9]];
  
 +  // OCCLUSION_OFF is taken at stage 9 like MATCH_GAIN and carried with the
-+  // pixel to stage 13, where the decision's label is loaded into the mask.
++  // pixel to stage 13, where the label is loaded into the mask register.
 +  logic [13:10] stage_occlusion_off;
 +
 +  always_ff @(posedge clk) begin
@@ -152,24 +286,3 @@ diff -ru a/rtl/omr_frame_ctrl.sv b/rtl/omr_frame_ctrl.sv
    // --------------------------------------------------------------------------
    // Match error capture
    // --------------------------------------------------------------------------
-diff -ru a/rtl/omr_pkg.sv b/rtl/omr_pkg.sv
---- a/rtl/omr_pkg.sv	2026-12-22 18:23:44.442595035 +0000
-+++ b/rtl/omr_pkg.sv	2026-12-22 18:23:44.563121434 +0000
-@@ -25,7 +25,9 @@
-     logic [9:0] pos;
-   } omr_breakpoint_t;
- 
-+  // OCCLUSION_OFF (MATCH_GAIN bit 8) came with release 1.3
-   typedef struct packed {
-+    logic                  occlusion_off;
-     omr_breakpoint_t [3:0] breakpoint;
-     logic [7:0]            match_gain;
-     logic [7:0]            edge_gain;
-@@ -33,6 +35,7 @@
-   } omr_config_t;
- 
-   localparam omr_config_t CONFIG_DEFAULT = {
-+    1'b0,
-     8'd1,  8'd31,  10'd496,
-     8'd4,  8'd95,  10'd240,
-     8'd8,  8'd159, 10'd112,
