@@ -481,3 +481,108 @@ fixed ahead of the run that covers it.
        tree's other rule nets are routed again whole
        (``flow/scripts/eco_hold.tcl``).
      - Runs r19c and r22 (run record r19).
+
+6. Findings from the OCCLUSION_OFF change
+=========================================
+
+Release 1.3 adds OCCLUSION_OFF on the spare cells of release 1.2's layout
+(Sechelt-OMR metal-only changes, section 1). The plan of the change, its
+RTL patch and its script were worked through by a reviewer who had not
+written them, with the cases of each reset alone in mid-traffic, a COMMIT
+in mid-frame and in the same cycle as a frame's first item, an APB read in
+the first cycle after each reset, the spare flops' clock taps against the
+shift-mode insertion limit, hold at FF on the new paths, and the base
+database rebuilt on another machine. The reviewer checked every gate table
+of the script against the RTL exhaustively (the read decode over all 2^18
+input cases) and found no error in them. The findings below come from that
+review, from the testbench work and from the first sign-off of the change
+(run r23a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The first RTL patch put the field into ``omr_config_t``. The two
+       frame slots are one packed array of two sets, so every bit of the
+       second slot moved up one index, and the released registers named
+       ``slot_config[129]`` to ``[257]`` no longer meant the same bits as
+       in the patched synthesis. Run r23a failed equiv (356 registers
+       differ) and rtl (353).
+     - serious
+     - The field travels beside the set in registers of its own, loaded by
+       the clock gates of the set, so every released register keeps its
+       name and bit.
+     - Run r23b: equiv and rtl.
+   * - E-2
+     - The script routed with every net of a non-default rule kept. The
+       router reads such wires at the default width, rerouted
+       ``u_window_prev/capture_clock`` (20 wire points before, 40 after)
+       and left it within the LEF spacing of the clock trunk on M5 at
+       (25.3, 28.0) um, a net the change never touched. Run r23a failed
+       the routing check there.
+     - serious
+     - As in the release flow's hold repair (S-5), the tree's rule nets are
+       routed again whole and the trunk keeps its wires at the LEF's
+       spacing for the route.
+     - Run r23b: routing, clock report.
+   * - E-3
+     - The 34 new gate nets were named ``occlusion_off_eco/NAME``. STA takes
+       the slash for a hierarchy level, found no such instance and gave
+       those nets no parasitics in the flow's own report (1,001 STA-1650
+       warnings). The flop nets, under existing instances, were found.
+       Sign-off reads its own extraction and was not affected.
+     - moderate
+     - The gate nets are named ``occlusion_off_NAME``.
+     - Run r23b: the flow's final report.
+   * - E-4
+     - The plan gave every substitute spare a cost of 8 um, while the script
+       adds 8 um for each step down the list, and it said that one input of
+       an AOI22 is grounded where both B inputs are.
+     - minor
+     - The plan states the order and the cost as the script has them.
+     - Reading of the plan against ``eco.tcl``.
+   * - E-5
+     - The new flop-to-flop paths are the block's worst hold paths at FF
+       (copy 0 at 5.6 ps and the committed bit at 5.9 ps in run r23a),
+       below the 12 ps margin that the release's routed hold repair keeps.
+       No hold buffer may be added.
+     - moderate
+     - None needed: every path meets hold at every corner in sign-off. A
+       spare buffer in the path is the fix if a later change costs hold.
+     - Sign-off slack of run r23b.
+   * - E-6
+     - The spare flops on the APB clock gates add load where the shift
+       mode's latest flops sit. Shift-mode insertion at SS rose from
+       348.1 ps to 349.0 ps in run r23a, 1.0 ps under the limit of 350 ps.
+       The latest flop, on a leaf that the change does not tap, moved too.
+     - moderate
+     - None: within the limit. The figure is listed as open with its
+       margin.
+     - Clock report of run r23b.
+   * - E-7
+     - The testbench cannot tell at the ports in which ``clk`` edge a
+       COMMIT arrives, so it cannot show that a COMMIT that arrives in the
+       same cycle as a frame's first item applies to the next frame. It
+       bisects the COMMIT's timing to the two openings one edge apart and
+       checks that each frame takes one whole set and the next frame the
+       new one. An RTL copy that applied the same-cycle COMMIT to the
+       current frame moved the switch by one edge and passed.
+     - moderate
+     - None in the bench. The RTL loads the slot from the pending set of
+       the cycle before the frame's first item, as for every other field,
+       and the reviewer traced it by hand.
+     - Open (verification report).
+   * - E-8
+     - MATCH_GAIN is not read after the core resets inside the
+       timing-sensitive loops of the resets run, because a read there
+       would move the timing that those loops test.
+     - minor
+     - None. It is read after each reset alone elsewhere in the resets and
+       commands runs.
+     - Open (verification report).

@@ -36,30 +36,32 @@ File                Content
 1.1 RTL change
 --------------
 
-The field adds one bit to the configuration set (``omr_config_t``), so
-every register that holds the set gains a bit, clocked and enabled as its
-neighbours. Two registers are new in the pipeline: the per-parity copy and
-a four-stage delay that carries the field from stage 9, where MATCH_GAIN is
+The field travels beside the configuration set (``omr_config_t``) rather
+than in it. Widening the set would shift the bit numbers of the second
+frame slot (``slot_config`` is a packed array of two sets), so that the
+released registers would no longer match their names in the equivalence
+check. Beside the set, every released register keeps its name and bit, and
+each new register is loaded by the clock gate of the set that it follows.
+Two registers are new in the pipeline: the per-parity copy and a
+four-stage delay that carries the field from stage 9, where MATCH_GAIN is
 taken, to stage 13, where the label is loaded into the mask register. The
-mask port stays driven from ``u_decision`` mask register, and the latency
-stays 15 cycles.
+mask port stays driven from the ``u_decision`` mask register, and the
+latency stays 15 cycles.
 
-The new registers are listed below with the clock net that each takes.
+The new registers are listed below with the clock gate that each takes.
 Every clock gate is an existing one, so no enable or clock gate is added.
 
-===============================  ======  =================================  ============================
-Register (RTL)                   Domain  Clock                              Loaded from
-===============================  ======  =================================  ============================
-``u_apb_regs.occlusion_off``     pclk    ``u_match_gain_gate``              ``write_data_q[8]``, 0 in
-                                                                            APB reset
-``committed_set`` bit 129        pclk    ``u_committed_gate``               ``occlusion_off``
-``config_data`` bit 129          clk     ``u_capture_gate``                 ``committed_set`` bit 129
-``pending_config`` bit 129       clk     ``u_pending_gate``                 ``config_data`` bit 129
-``g_slot[0..1]`` bit 129         clk     ``g_slot[s].u_slot_gate``          ``pending_config`` bit 129
-``g_copy[0..1].occlusion_off``   clk     ``g_copy[c].u_copy_gate``          slot ``c``
-``stage_occlusion_off[10..13]``  clk     ``clk``                            copy selected by
-                                                                            ``stage_select[9]``
-===============================  ======  =================================  ============================
+======================================  ======  =========================  ====================================
+Register (RTL)                          Domain  Clock                      Loaded from
+======================================  ======  =========================  ====================================
+``u_apb_regs.occlusion_off``            pclk    ``u_match_gain_gate``      ``write_data_q[8]``, 0 in APB reset
+``u_apb_regs.committed_occlusion_off``  pclk    ``u_committed_gate``       ``occlusion_off``
+``u_config_sync.config_occlusion_off``  clk     ``u_capture_gate``         ``committed_occlusion_off``
+``pending_occlusion_off``               clk     ``u_pending_gate``         ``config_occlusion_off``
+``g_slot[s].occlusion_off``             clk     ``g_slot[s].u_slot_gate``  ``pending_occlusion_off``
+``g_copy[c].occlusion_off``             clk     ``g_copy[c].u_copy_gate``  ``g_slot[c].occlusion_off``
+``stage_occlusion_off[10..13]``         clk     ``clk``                    copy selected by ``stage_select[9]``
+======================================  ======  =========================  ====================================
 
 Only the APB register has a reset, the synchronous one of MATCH_GAIN. The
 others, like the bits beside them, are loaded before any mask uses them:
@@ -73,10 +75,11 @@ and ``apb_rdata[8]`` takes the field on a read of MATCH_GAIN.
 1.2 Crossing and frame switch
 -----------------------------
 
-The field crosses into ``clk`` in the committed set. The committed set is
-held while a command is in flight, and ``config_data`` loads only on a new
-request from ``u_request_sync``, so the new bit is as safe as its 129
-neighbours. The pclk-to-clk paths of the new bit take the same
+The field crosses into ``clk`` beside the committed set, in registers
+loaded by the same clock gates. The committed set is held while a command
+is in flight, and ``config_data`` and ``config_occlusion_off`` load only on
+a new request from ``u_request_sync``, so the new bit is as safe as the 129
+bits of the set. The pclk-to-clk paths of the new bit take the same
 ``set_max_delay`` and hold exception as the rest of the set, since those
 exceptions are written between the clocks. The new bit follows the slot
 and copy registers of its frame, so a COMMIT in mid-traffic, or one that
@@ -132,18 +135,22 @@ coordinate of a build. It finds:
 
 Flops are placed first, each on the free DFFHQNx1 nearest the centre of its
 peers. Gates follow, each at the centre of its already placed neighbours,
-on the nearest free spare of its function. A NAND2 may also be an AOI21 or
-AOI22 with a grounded input, a NOR2 an OAI21 or OAI22 with a tied-high
-input, and an inverter an XNOR2 with a grounded input, at a cost of 8 um
-against the plain cell. The script lifts ``dont_touch`` on each spare that
+on the nearest free spare of its function. A NAND2 may also be an AOI21
+with its B input grounded or an AOI22 with both B inputs grounded, a NOR2
+an OAI21 or OAI22 with the B inputs tied high, and an inverter an INVx3 or
+an XNOR2 with a grounded input. Each later choice in that order counts 8 um
+more distance than the one before it. The script lifts ``dont_touch`` on each spare that
 it takes, moves its inputs from the ties to their nets, and names the new
 flops' output nets after their RTL registers with ``_n``.
 
 Every net whose pins change loses its wires and is routed again by the
-detailed router from guides that keep it near its old path. Every other
-net keeps its wires, except where the router must move a neighbour to
-clear a violation. No cell is added, moved, resized or removed, fill
-included, and no hold buffer is added.
+detailed router from guides that keep it near its old path. The router
+reads a net with a non-default rule at the default width, so, as in the
+release flow's hold repair, the clock tree's nets with a rule are routed
+again whole and the clock trunk keeps its wires at the LEF's spacing for
+the route. Every other net keeps its wires, except where the router must
+move a neighbour to clear a violation. No cell is added, moved, resized or
+removed, fill included, and no hold buffer is added.
 
 1.5 Sign-off
 ------------

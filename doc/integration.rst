@@ -531,14 +531,41 @@ that names each spare that it uses. For each gate taken:
    beside it in the same domain, so the flop takes that register's arrival.
    The flop has no scan pins and stays out of the chains.
 
-The nets whose pins changed are then routed again with the global route of
-the database (``global_route -start_incremental``, the wires of the changed
-nets destroyed, ``global_route -end_incremental``) and ``detailed_route``,
-and every other net keeps its wires. The placement does not change, so only
-the wiring and its vias differ from the release. An input of a spare that
-the change needs at a constant stays on its tie net, and each cluster offers
-both constants. The change then takes the block's whole sign-off like any
+The nets whose pins changed then lose their wires and are routed again by
+the detailed router from guides near their old path, and every other net
+keeps its wires. The router reads a net with a non-default rule at the
+default width, so the clock tree's rule nets are routed again whole and the
+trunk is held to the LEF's spacing for the route, as in the release flow's
+hold repair. The placement does not change, so only the wiring and its
+vias differ from the release. An input of a spare that the change needs at
+a constant goes to a tie cell of the cluster, and each cluster offers both
+constants. The change then takes the block's whole sign-off like any
 release.
+
+10.3 Release 1.3
+----------------
+
+Release 1.3 adds OCCLUSION_OFF, bit 8 of MATCH_GAIN, to release 1.2's layout
+in this way (Sechelt-OMR interface description, section 3.1, and
+Sechelt-OMR metal-only changes, section 1). The script
+``eco/occlusion_off/eco.tcl`` finds its registers, clock leaves and spares
+by query and took 46 spares in ten clusters, 12 of them flops. The spares
+that it used are listed in ``build/omr/reports/asap7/omr/occlusion_off/used_spares.txt``
+and in run record r23, section 2. For integration, the following changed:
+
+* The register map gains OCCLUSION_OFF, reset 0. With it clear the block is
+  release 1.2, so software that never sets it sees no change.
+* The views are written from the change's final database
+  (``build/omr/results/asap7/omr/occlusion_off/6_final.odb``, the default of
+  ``make views``). Pins, outline, placement and cells are those of release
+  1.2, so the LEF abstract is the same. The netlist gains the connections of
+  the 46 spares, the GDS and SPEF gain their wires, and the Liberty models
+  and the SPEF change only by the new wiring.
+* The worst hold inside the block is +4.9 ps at FF (run r23b), on a new
+  path between two of the spare flops, against +11.5 ps in release 1.2.
+  Setup is +29.0 ps, and the clock figures move by at most 0.4 ps.
+* 549 spares stay free for a later change. Ten clusters gave cells to
+  this change (run record r23, section 2), and the others are whole.
 
 11. Commands
 ============

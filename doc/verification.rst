@@ -661,3 +661,72 @@ BUSY and CORE_RESET clear after power-up.
   r15, r17, r19c and r22 (chain trace, scan shift simulation through every
   chain) and passed.
   The bad-input runs of section 7 were run on placed databases only.
+
+11. Release 1.3: OCCLUSION_OFF
+==============================
+
+The released testbench, cases and model stay as they are. The field's tests
+are patches (``eco/occlusion_off/tb.patch``, ``model.patch`` and
+``make_cases.sh``) applied with the RTL patch to a copy under
+``build/eco/occlusion_off/src`` by ``make eco-src``, and the patched bench is
+the bench of the change's sign-off configuration (``signoff/omr_eco.toml``).
+It keeps twelve runs, the bench's limit, so the field's scenarios are folded
+into three of them. Every run reads MATCH_GAIN in the first cycle after
+power-up, and every run whose case sets the field counts the cover and
+uncover masks that it checked under the field and fails if either count is
+zero. The case generator refuses a case whose frames with the field set
+lack a cover or an uncover decision.
+
+The scenarios are listed below.
+
+==========  ==================================================================
+Run         Scenarios with the field
+==========  ==================================================================
+config      set A (field on) committed before START, B (off) committed in the
+            middle of frame 0, C (on) while frame 1's last line is pending, D
+            (off) after frame 3 has opened on another stream; then 26 short
+            frames, each opened a set number of edges after a COMMIT write
+            begins, bisected to the two openings one edge apart (47 and 48),
+            repeated on both luma streams
+resets      a core reset in mid-traffic with the field set, MATCH_GAIN read
+            after it (0x110), and the next segment still relabelled through
+            the RELOAD; an APB reset during a transfer, MATCH_GAIN read after
+            it (0x010), and the next frame still relabelled; a segment after
+            the reset-race loops with no COMMIT, still relabelled
+commands    MATCH_GAIN written with all ones reads 0x1FF; MATCH_GAIN read after
+            reset in test mode, after both APB resets and both core resets; a
+            set with the field committed in mid-traffic with FLUSH and START,
+            kept through an APB reset and the core reset's reload
+==========  ==================================================================
+
+On the patched RTL, ``signoff run signoff/omr_eco.toml --only
+design,bench,coverage,mutants`` passed: the twelve runs in 2.8 s of
+simulation, lines and branches 100% (681 and 246), and mutants 28 of 30 and
+20 of 20 in control. The two survivors are the ones of section 5.1. A
+second draw (``--seed 2``) gave 28 of 30 and 17 of 20; its one mutant in the
+new logic (a slot's copy of the field) was caught by the commands run. The
+released testbench passes on the patched RTL with the field clear, and the
+workload figures are unchanged (994.5 masks per 1,000 cycles, latency 15);
+``bench_cycles`` of the patched bench is 17,803 against 17,753, because of
+the MATCH_GAIN read at power-up. Copies of the RTL with faults planted by
+hand were run: release 1.2's RTL, the field one stage early or from the
+wrong stage, the two slots' fields swapped, an APB reset that clears the
+committed set, and a RELOAD that drops the field. Each failed at least one
+of config, resets and commands, and the APB reset that clears the committed
+set was not caught by the released bench.
+
+The released testbench also runs unchanged on the change's netlists:
+``signoff/omr_eco_released_bench.toml`` names the released design with the
+change's synthesized and final netlists, and ``scripts/run_signoff_eco.sh``
+runs its gatesim check.
+
+The misses are these:
+
+- The arrival of a COMMIT in ``clk`` is not visible at the ports, so the
+  rule that a COMMIT arriving in the same cycle as a frame's first item
+  applies to the next frame is bracketed, not shown (Sechelt-OMR design
+  review record, E-7).
+- MATCH_GAIN is not read after the core resets inside the timing-sensitive
+  loops of the resets run (E-8).
+- The checks on each case's shape in config and resets were loosened to fit
+  the new cases, and ``MAX_LINES`` of the bench went from 512 to 1,024.

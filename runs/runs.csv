@@ -29,3 +29,6 @@ r19c,df0b43d,3x3,final,55889,7507.1,54.7,28.4,0,10.8,0,0,r19_spares.rst,final st
 r20,833a3eb,3x3,detailed route,,,,,,,,,r19_spares.rst,clean build; stopped in its detailed route once r19b showed that its final stage would stop
 r21,df0b43d,3x3,detailed route,,,,,,,0,0,r19_spares.rst,clean build from an empty build folder: every stage database from the floorplan to detailed route identical to r19's (5_route.odb 0e774fe5); stopped after detailed route since its final stage was that of an earlier commit
 r22,6fc2c7e,3x3,final,55890,7507.2,54.7,28.4,0,11.5,0,0,r19_spares.rst,"clean checkout of 6fc2c7e, build folder empty: make signoff NUM_CORES=12 in 1 h 44 min, SIGNOFF PASS (29 checks) and every project check passes; release run SIGNOFF PASS (29 checks, lock and record included); 1974 hold buffers (823 port 296 scan 855 functional) and 1 slew buffer; databases not bit-identical to r19 (global placement 783f5e5a); release 1.2"
+r23,442ce6c,3x3,final,55890,7507.2,54.7,28.4,0,11.5,0,0,r23_occlusion_off.rst,"clean checkout of 442ce6c, build folder empty: make signoff NUM_CORES=12, SIGNOFF PASS (29 checks) and every project check passes; every database equal to r22's (3_3_place_gp 783f5e5a, 5_route a234144d); release 1.2 rebuilt"
+r23a,5297ce5,3x3,eco,55890,7507.2,54.7,29.2,0,5.6,,0,r23_occlusion_off.rst,"OCCLUSION_OFF on r23's final database, 46 spares: routed clean; sign-off FAIL in equiv and rtl (slot 1 renumbered by the widened set) and routing (trunk spacing on M5); 362 nets rerouted"
+r23b,d8bdf80,3x3,eco,55890,7507.2,54.7,29.0,0,4.9,,0,r23_occlusion_off.rst,"OCCLUSION_OFF again on r23's final database: SIGNOFF PASS omr_eco (29 checks, with --record) and every project check passes; 151 nets rerouted, no cell added moved resized or removed"

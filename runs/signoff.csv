@@ -15,3 +15,19 @@ omr,setup_slack_ns,0.028387
 omr,synth_cells,53569
 omr,timed_endpoints,32365
 omr,wire_length_um,288377
+omr_eco,bench_cycles,17803
+omr_eco,bench_mask_latency_cycles,15
+omr_eco,bench_pixels_per_kcycle,994.5
+omr_eco,cell_area_um2,7507.24
+omr_eco,core_area_um2,25895.2
+omr_eco,die_area_um2,26595.1
+omr_eco,excepted_endpoints,318
+omr_eco,exceptions,10
+omr_eco,hold_slack_ns,0.004905
+omr_eco,max_delays_ns,1
+omr_eco,period_ns,1
+omr_eco,power_mw,42.8009
+omr_eco,setup_slack_ns,0.028981
+omr_eco,synth_cells,53302
+omr_eco,timed_endpoints,32389
+omr_eco,wire_length_um,289484

@@ -62,8 +62,9 @@ done
 step power_sources    power_sources
 step signoff          signoff run "signoff/omr_eco.toml" -j "$jobs" --out "$out/omr_eco" "${record[@]}"
 step released_bench   signoff run "signoff/omr_eco_released_bench.toml" --only gatesim -j "$jobs" --out "$out/released_bench"
+# The change keeps release 1.2's placement, so utilization is judged on it
 step targets          python3 scripts/check_targets.py --db "$results/6_final.odb" --config flow/config.mk \
-                        --used-spares "$reports/used_spares.txt"
+                        --placed build/omr/results/asap7/omr/base/3_place.odb --used-spares "$reports/used_spares.txt"
 step slices           make --no-print-directory check-slices DB="$results/6_final.odb"
 step chains           env OMR_DB="$results/6_final.odb" openroad -no_init -no_splash -threads 1 -exit scripts/check_chains.tcl
 step scan_shift       scripts/run_scan_shift.sh "$results/6_final.odb" "$out/scan_shift"

@@ -121,3 +121,10 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# The change touches 93 nets, and the route takes the 117 clock tree nets
+# with a rule again whole (210). The rest allows for neighbours that the
+# router moves to clear its violations; derived in run record r23.
+[[goal]]
+figure = "nets_rerouted"
+max    = 250
