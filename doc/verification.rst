@@ -699,12 +699,14 @@ commands    MATCH_GAIN written with all ones reads 0x1FF; MATCH_GAIN read after
             kept through an APB reset and the core reset's reload
 ==========  ==================================================================
 
-On the patched RTL, ``signoff run signoff/omr_eco.toml --only
-design,bench,coverage,mutants`` passed: the twelve runs in 2.8 s of
-simulation, lines and branches 100% (681 and 246), and mutants 28 of 30 and
-20 of 20 in control. The two survivors are the ones of section 5.1. A
-second draw (``--seed 2``) gave 28 of 30 and 17 of 20; its one mutant in the
-new logic (a slot's copy of the field) was caught by the commands run. The
+In the sign-off of run r23b on the patched RTL, the twelve runs passed,
+lines and branches were covered at 100% (685 and 246), and mutants were
+caught 28 of 30 and 20 of 20 in control. The two survivors are the ones of
+section 5.1. On the first form of the RTL patch, which carried the field
+inside the configuration set, the runs took 2.8 s of simulation, and a
+second draw (``--seed 2``) gave 28 of 30 and 17 of 20, its one mutant in
+the new logic (a slot's copy of the field) caught by the commands run. That
+draw was not repeated on the final patch. The
 released testbench passes on the patched RTL with the field clear, and the
 workload figures are unchanged (994.5 masks per 1,000 cycles, latency 15);
 ``bench_cycles`` of the patched bench is 17,803 against 17,753, because of
@@ -718,7 +720,14 @@ set was not caught by the released bench.
 The released testbench also runs unchanged on the change's netlists:
 ``signoff/omr_eco_released_bench.toml`` names the released design with the
 change's synthesized and final netlists, and ``scripts/run_signoff_eco.sh``
-runs its gatesim check.
+runs its gatesim check, which passed in run r23b (every run from three
+random starts and from all ones, on both netlists).
+
+The checks of used spares that ``scripts/check_targets.py --used-spares``
+adds were seen to fail on three bad inputs on run r23b's databases: the
+list of used spares applied to release 1.2's database (46 outputs drive
+nothing), a list with a name that is no spare, and a list that leaves one
+used spare out (its inputs are then not tied and it is not ``dont_touch``).
 
 The misses are these:
 
