@@ -184,12 +184,13 @@ check-slices:
 	OMR_DB=$(DB) OMR_FLOW=$(FLOW) $(OPENROAD) $(FLOW)/scripts/check_slices.tcl
 
 # The whole sign-off run and the project's own checks on the final database,
-# then the same for each metal-only change on it (eco/eco.mk). Both halves
-# run whatever the first one gave.
-signoff: $(STAMPS)/final.done
-	scripts/run_signoff.sh; base=$$?; \
-	  $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	  [ $$base -eq 0 ] && [ $$eco -eq 0 ]
+# and the same for the metal-only change on it (eco/eco.mk). With make -k
+# each half runs whatever the other gave, and with -j they run side by side.
+.PHONY: signoff-release
+signoff: signoff-release eco-signoff
+
+signoff-release: $(STAMPS)/final.done
+	scripts/run_signoff.sh
 
 # Clock tree figures in both modes at both corners, one corner a session
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
