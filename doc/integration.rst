@@ -26,6 +26,12 @@ extraction, the worst slack over both modes and all corners is +28.4 ps
 for setup (func SS) and +11.5 ps for hold (FF, in both modes). Every one of
 the project's own checks passes.
 
+Release 1.3 adds OCCLUSION_OFF to that layout in the metal layers alone
+(section 10.3). Its final database is run r23b, signed off with ``SIGNOFF
+PASS omr_eco: 29 passed``, and the views of section 9 are now written from
+it. Pins, outline, placement and cells are release 1.2's, so the tables of
+sections 2 to 8 stand. Section 10.3 lists the figures that moved.
+
 2. Outline, pins and macros
 ===========================
 
