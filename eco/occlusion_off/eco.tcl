@@ -580,6 +580,8 @@ if { [info exists ::env(OMR_ECO_ROUTE)] && $::env(OMR_ECO_ROUTE) == 0 } {
 # Guides of the touched nets
 # =============================================================================
 
+# These guides are those of flow/scripts/eco_hold.tcl, which stays as
+# released, since it is an input of release 1.2's final stage.
 # A touched net loses its wires. A net that had guides keeps them and gets
 # a box from each of its pins to the nearest one, and a new net one box over
 # its pins, so the router stays near the old path.
