@@ -642,3 +642,10 @@ spare cell reach                a cluster of 19 cells within 20 um  a change of 
 SRAM views                      typical-only timing, no layout      the chip's memory views
                                                                     replace the macros
 ==============================  ==================================  ==============================
+
+Release 1.3 (run r23b) leaves these items as they are, with shift-mode
+insertion at 348.2 ps and the functional clock figures 0.4 ps longer or
+less. It adds one: the worst hold inside the block is +4.9 ps at FF, on the
+new path from the field's slot 0 flop to its copy 0 flop, against +11.5 ps
+in release 1.2. The timing models include it, and a change that costs hold
+there needs a spare buffer in that path, since no cell may be added.
