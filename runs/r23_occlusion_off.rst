@@ -29,8 +29,11 @@ r23a   ``5297ce5``  the change on run r23's final database: routed clean,
 r23b   ``d8bdf80``  the change again on the same database: sign-off 29
                     checks passed, record failing only for want of its rows;
                     the run with ``--record`` wrote them
-r24    ``de11705``  clean checkout, empty build folder, release 1.2 rebuilt
-                    again as the base of the release run (section 6)
+r24    ``7230955``  clean checkout of ``de11705``, empty build folder,
+                    ``make final``; the checkout moved to ``7230955`` and
+                    ``make -k -j3 signoff``: release 1.2 and the change both
+                    SIGNOFF PASS and every project check passes; databases
+                    equal to runs r23 and r23b; the release run
 =====  ===========  ==========================================================
 
 2. Spares taken
@@ -150,9 +153,11 @@ was 349.0 ps; routed again in run r23b, it is 348.2 ps.
 6. Unchecked
 ============
 
-- Runs r23a and r23b ran on run r23's database, which equals run r22's. The
-  change's script has run on two rebuilds of release 1.2 only if run r24's
-  run completes (section 1 and the README's release section say which).
+- The change's script ran on two rebuilds of release 1.2 (runs r23 and
+  r24), but both rebuilds, like run r22, gave the same database bit for
+  bit, so a rebuild that places differently (as run r19's did) has not been
+  tried. The script uses no instance name or coordinate, and its dry run on
+  run r23's tree-stage database chose the same spares.
 - The layout picture (``runs/r23_occlusion_off.png``) marks the new nets;
   at its scale the 46 cells are smaller than a pixel and sit at the ends of
   the marked wires.
