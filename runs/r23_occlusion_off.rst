@@ -46,28 +46,20 @@ an OAI21 with B tied high), an AOI21, an OAI21 and an AOI22.
 The distances are from each cell to the centre of the pins it serves, as
 the script's log gives them.
 
-===============  ==================================  ==========  ===========
-Cluster          Cells                               Function    Distance
-===============  ==================================  ==========  ===========
-``x4y0``         NAND2                               read        25.8 um
-``x4y1``         2 NAND2, 2 NOR2, AOI21, OAI21, INV  read        1.3-23.9 um
-``x4y2``         2 DFF, 2 NAND2, 2 NOR2, AOI21,      register,   2.2-23.5 um
-                 OAI21, 2 INV                        crossing,
-                                                     slot 1, read
-``x4y3``         2 DFF, 2 INV, NAND2, NOR2           register,   0.7-18.8 um
-                                                     committed,
-                                                     read
-``x4y4``         DFF, INV                            stage 10    12.4-16.7 um
-``x5y2``         2 DFF, INV, NAND2, NOR2             copies,     14.4-24.5 um
-                                                     read
-``x5y3``         2 DFF, AOI22, 2 INV                 pending,    12.7-20.0 um
-                                                     slot 0,
-                                                     select
-``x5y4``         DFF                                 stage 11    17.0 um
-``x6y3``         2 DFF, 2 INV, INVx3, XNOR2, AOI21,  stages 12,  1.5-18.4 um
-                 NOR2                                13, mask
-``x6y4``         INV                                 mask bit 6  30.2 um
-===============  ==================================  ==========  ===========
+========  ===========================================  ================================  ============
+Cluster   Cells                                        Function                          Distance
+========  ===========================================  ================================  ============
+``x4y0``  NAND2                                        read                              25.8 um
+``x4y1``  2 NAND2, 2 NOR2, AOI21, OAI21, INV           read                              1.3-23.9 um
+``x4y2``  2 DFF, 2 NAND2, 2 NOR2, AOI21, OAI21, 2 INV  register, crossing, slot 1, read  2.2-23.5 um
+``x4y3``  2 DFF, 2 INV, NAND2, NOR2                    register, committed, read         0.7-18.8 um
+``x4y4``  DFF, INV                                     stage 10                          12.4-16.7 um
+``x5y2``  2 DFF, INV, NAND2, NOR2                      copies, read                      14.4-24.5 um
+``x5y3``  2 DFF, AOI22, 2 INV                          pending, slot 0, select           12.7-20.0 um
+``x5y4``  DFF                                          stage 11                          17.0 um
+``x6y3``  2 DFF, 2 INV, INVx3, XNOR2, AOI21, NOR2      stages 12 and 13, mask            1.5-18.4 um
+``x6y4``  INV                                          mask bit 6                        30.2 um
+========  ===========================================  ================================  ============
 
 The inverter of mask bit 6 lies 30.2 um from its pins because the cluster
 beside the decision unit had used its three inverters. Each new flop takes
