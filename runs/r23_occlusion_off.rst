@@ -127,7 +127,7 @@ Insertion, func SS and FF       340.0, 234.4 ps  340.4, 234.8 ps
 Insertion, shift SS and FF      348.1, 234.4 ps  348.2, 234.8 ps
 Skew, func SS and FF            27.4, 27.3 ps    27.7, 27.6 ps
 Skew, shift SS and FF           36.0, 27.3 ps    36.0, 27.6 ps
-Gate imbalance, shift SS        20.1 ps         19.7 ps
+Gate imbalance, shift SS        20.1 ps          19.7 ps
 SRAM lead, func SS              49.2-67.7 ps     49.4-67.9 ps
 Power                           42.82 mW         42.80 mW
 Drop, VDD and VSS               0.97%, 1.41%     0.97%, 1.41%
