@@ -30,12 +30,20 @@ UNORDERED_POINTS = ((20, 250, 20), (400, 60, 2), (150, 120, 4), (800, 0, 0))
 EDGE_POINTS = ((0, 255, 8), (50, 200, 32), (200, 100, 255), (1023, 255, 0))
 
 
-def config(block_rows, edge_gain, match_gain, points):
-    return omr.Config(block_rows, edge_gain, match_gain, points)
+def config(block_rows, edge_gain, match_gain, points, occlusion_off=False):
+    return omr.Config(block_rows, edge_gain, match_gain, points, occlusion_off)
 
 
 PLAIN_40 = config(5, 32, 16, DEFAULT_POINTS)
 PLAIN_48 = config(6, 32, 16, DEFAULT_POINTS)
+
+# Frames of two block rows for the COMMIT races, in pairs of a race frame and
+# the frame after it. Each pair takes the set that the other one lacks, and
+# the two sets differ in OCCLUSION_OFF alone.
+RACE_PAIRS = 13
+RACE_CLEAR = config(2, 32, 16, DEFAULT_POINTS)
+RACE_SET = config(2, 32, 16, DEFAULT_POINTS, occlusion_off=True)
+RACE_FRAMES = [4 + pair % 2 for pair in range(RACE_PAIRS) for _ in range(2)]
 
 # =============================================================================
 # Cases
@@ -55,11 +63,14 @@ CASES = [
          text="Four frames of 48, 40, 48 and 40 lines back to back. The top and bottom "
               "block rows carry vectors that reach 12 lines up and down."),
     dict(name="config", seed=104,
-         configs=[config(5, 32, 16, DEFAULT_POINTS), config(6, 64, 24, STEEP_POINTS),
-                  config(5, 16, 8, UNORDERED_POINTS), config(6, 255, 64, EDGE_POINTS)],
-         frames=[0, 1, 2, 2, 3], segments=[0], vectors="mixed",
-         text="Five frames with configurations A, B, C, C and D (40, 48, 40, 40 and 48 lines). "
-              "C has its breakpoints out of order."),
+         configs=[config(5, 32, 16, DEFAULT_POINTS, occlusion_off=True), config(6, 64, 24, STEEP_POINTS),
+                  config(5, 16, 8, UNORDERED_POINTS, occlusion_off=True), config(6, 255, 64, EDGE_POINTS),
+                  RACE_SET, RACE_CLEAR],
+         frames=[0, 1, 2, 2, 3] + RACE_FRAMES, segments=[0, 5], vectors="mixed",
+         text="Segment 0 has five frames with configurations A, B, C, C and D (40, 48, 40, 40 and "
+              "48 lines). C has its breakpoints out of order, and A and C set OCCLUSION_OFF. "
+              f"Segment 1 has {2 * RACE_PAIRS} frames of 16 lines in pairs for the COMMIT races, "
+              "with configurations 4 and 5, which differ in OCCLUSION_OFF alone."),
     dict(name="vectors", seed=105, configs=[config(5, 32, 32, DEFAULT_POINTS)],
          frames=[0, 0], segments=[0], vectors="extremes",
          text="Two frames of 40 lines with vectors at their coded extremes, always so in the "
@@ -70,16 +81,17 @@ CASES = [
     dict(name="gaps", seed=107, configs=[config(5, 32, 12, STEEP_POINTS)],
          frames=[0, 0], segments=[0], vectors="mixed",
          text="Two frames of 40 lines for short and long guide gaps."),
-    dict(name="resets", seed=108, configs=[PLAIN_40],
-         frames=[0, 0], segments=[0, 1], vectors="mixed",
-         text="Two segments of one frame of 40 lines each. Both use the one committed configuration."),
+    dict(name="resets", seed=108, configs=[config(5, 32, 16, DEFAULT_POINTS, occlusion_off=True)],
+         frames=[0, 0, 0, 0], segments=[0, 1, 3], vectors="mixed",
+         text="Three segments of one, two and one frame of 40 lines. All use the one committed "
+              "configuration, which sets OCCLUSION_OFF."),
     dict(name="commands", seed=109,
-         configs=[config(5, 32, 16, DEFAULT_POINTS), config(6, 64, 24, STEEP_POINTS),
+         configs=[config(5, 32, 16, DEFAULT_POINTS), config(6, 64, 24, STEEP_POINTS, occlusion_off=True),
                   config(5, 200, 100, EDGE_POINTS)],
          frames=[0, 1, 1, 1], segments=[0, 3], vectors="mixed",
          text="Segment 0 has frames with configurations A, B and B, segment 1 one frame with B, "
-              "the set committed before the core reset. Configuration 2 is used by no frame. "
-              "It is the set written without COMMIT ahead of the core reset."),
+              "the set committed before the core reset. B sets OCCLUSION_OFF. Configuration 2 "
+              "is used by no frame. It is the set written without COMMIT ahead of the core reset."),
     dict(name="flush", seed=110, configs=[PLAIN_40],
          frames=[0, 0, 0, 0], segments=[0], vectors="mixed",
          text="Four frames of 40 lines, so that three frame boundaries can meet a FLUSH."),
@@ -288,6 +300,21 @@ def coverage(details):
     }
 
 
+def check_occlusion(case, configs, results):
+    """Cover and uncover decisions where the bench needs them to see OCCLUSION_OFF.
+
+    Every frame whose set has the field holds both, and every frame holds one
+    of them in its first and its last line, where a frame meets its neighbours.
+    """
+    for index, (config_index, (_, detail)) in enumerate(zip(case["frames"], results)):
+        label = detail["label"]
+        occluded = label >= 2
+        if configs[config_index].occlusion_off and not ((label == 2).any() and (label == 3).any()):
+            raise RuntimeError(f"{case['name']}: frame {index} sets OCCLUSION_OFF but lacks cover or uncover")
+        if not (occluded[0].any() and occluded[-1].any()):
+            raise RuntimeError(f"{case['name']}: frame {index} has no cover or uncover in its first or last line")
+
+
 # =============================================================================
 # Case folders
 # =============================================================================
@@ -307,6 +334,9 @@ def write_case(folder, case, tap_cols, tap_rows):
     results = [omr.compute_frame(frame, configs[index], tap_cols, tap_rows, detail=True)
                for frame, index in zip(decoded, case["frames"])]
     masks = np.concatenate([mask.reshape(-1) for mask, _ in results])
+    occlusion = any(c.occlusion_off for c in configs)
+    if occlusion:
+        check_occlusion(case, configs, results)
 
     folder.mkdir(parents=True, exist_ok=True)
     summary = [len(frames), len(streams["luma_prev"]), len(streams["guide"]), len(streams["label"]),
@@ -321,8 +351,15 @@ def write_case(folder, case, tap_cols, tap_rows):
     omr.write_hex(folder / "guide.hex", streams["guide"], 8)
     omr.write_hex(folder / "label.hex", streams["label"], 16)
     omr.write_hex(folder / "mask.hex", masks, 2)
+    if occlusion:
+        decisions = np.concatenate([detail["decision"].reshape(-1) for _, detail in results])
+        omr.write_hex(folder / "decision.hex", decisions, 2)
     write_readme(folder, case, configs, streams, tap_cols, tap_rows)
-    return coverage([detail for _, detail in results]), marker_errors
+
+    counts = coverage([detail for _, detail in results])
+    if occlusion:
+        counts["relabelled"] = int(sum((mask != detail["decision"]).sum() for mask, detail in results))
+    return counts, marker_errors
 
 
 def write_readme(folder, case, configs, streams, tap_cols, tap_rows):
@@ -345,6 +382,11 @@ def write_readme(folder, case, configs, streams, tap_cols, tap_rows):
             segment += 1
         lines.append(f"{index:5d}  {configs[config_index].lines:5d}  {config_index:13d}  {segment:7d}")
 
+    if any(c.occlusion_off for c in configs):
+        lines += ["", *textwrap.wrap(
+            "decision.hex holds each pixel's decision as a mask byte, before OCCLUSION_OFF sends "
+            "cover and uncover as background. mask.hex holds the masks that leave the block.", 78)]
+
     if case.get("markers"):
         heights = [configs[i].lines for i in case["frames"]]
         lines += ["", "Every stream starts with unmarked items that precede the marker of frame 0.",
@@ -359,12 +401,19 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench case folders.")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="folder for the cases")
     parser.add_argument("--taps", default=omr.package_taps(), help="TAP_COLS x TAP_ROWS, default from rtl/omr_pkg.sv")
+    parser.add_argument("--only", nargs="+", metavar="NAME", help="write these cases alone")
     args = parser.parse_args(argv)
     tap_cols, tap_rows = omr.parse_taps(args.taps)
 
+    names = [case["name"] for case in CASES]
+    unknown = sorted(set(args.only or ()) - set(names))
+    if unknown:
+        parser.error(f"unknown cases {', '.join(unknown)}")
+    chosen = [case for case in CASES if args.only is None or case["name"] in args.only]
+
     start = time.perf_counter()
     out = Path(args.out)
-    for case in CASES:
+    for case in chosen:
         folder = out / case["name"]
         counts, marker_errors = write_case(folder, case, tap_cols, tap_rows)
         size = sum(path.stat().st_size for path in folder.iterdir())

@@ -20,6 +20,7 @@ LUMA_MARKER = 60
 GUIDE_MARKER = 30
 LABEL_MARKER = 60
 SUM_LIMIT = (1 << 20) - 1
+OCCLUSION_OFF_BIT = 8
 
 REGISTER_DEFAULTS = (270, 32, 16, 0x10FF0010, 0x089F0070, 0x045F00F0, 0x011F01F0)
 
@@ -45,17 +46,20 @@ class Config:
     block_rows: int
     edge_gain: int
     match_gain: int
-    breakpoints: tuple          # (POS, LEVEL, SLOPE) for BREAKPOINT0..3
+    breakpoints: tuple            # (POS, LEVEL, SLOPE) for BREAKPOINT0..3
+    occlusion_off: bool = False   # MATCH_GAIN bit 8, from release 1.3
 
     @classmethod
     def from_registers(cls, words):
         block_rows, edge_gain, match_gain, *points = (int(w) for w in words)
         breakpoints = tuple((w & 0x3FF, (w >> 16) & 0xFF, (w >> 24) & 0xFF) for w in points)
-        return cls(block_rows & 0x1FF, edge_gain & 0xFF, match_gain & 0xFF, breakpoints)
+        return cls(block_rows & 0x1FF, edge_gain & 0xFF, match_gain & 0xFF, breakpoints,
+                   bool(match_gain >> OCCLUSION_OFF_BIT & 1))
 
     def registers(self):
         points = [pos | (level << 16) | (slope << 24) for pos, level, slope in self.breakpoints]
-        return [self.block_rows, self.edge_gain, self.match_gain, *points]
+        match_gain = self.match_gain | int(self.occlusion_off) << OCCLUSION_OFF_BIT
+        return [self.block_rows, self.edge_gain, match_gain, *points]
 
     @property
     def lines(self):
@@ -240,6 +244,12 @@ def decide(scores, penalty_fg, penalty_bg):
     return label, weight, label * 64 + weight
 
 
+def occlusion_off_mask(label, weight):
+    """Mask with cover and uncover sent as background, each with its weight."""
+    label = np.asarray(label, dtype=np.int64)
+    return np.where(label >= 2, 1, label) * 64 + weight
+
+
 # =============================================================================
 # Frame
 # =============================================================================
@@ -290,14 +300,15 @@ def compute_frame(frame, config, tap_cols=4, tap_rows=4, detail=False):
     penalty_fg = penalty(error_fg, config.match_gain)
     penalty_bg = penalty(error_bg, config.match_gain)
 
-    label, weight, mask = decide(scores, penalty_fg, penalty_bg)
+    label, weight, decision = decide(scores, penalty_fg, penalty_bg)
+    mask = occlusion_off_mask(label, weight) if config.occlusion_off else decision
     if not detail:
         return mask
     return mask, {
         "strength": strength, "factor": factor, "segments": np.stack(segments),
         "range_weights": np.stack(range_weights), "sums": sums, "total": total,
         "scores": scores, "penalty_fg": penalty_fg, "penalty_bg": penalty_bg,
-        "label": label, "weight": weight,
+        "label": label, "weight": weight, "decision": decision,
     }
 
 

@@ -92,6 +92,8 @@ module omr
   logic         config_update;
   logic         config_is_commit;
   omr_config_t  config_data;
+  logic         committed_occlusion_off;
+  logic         config_occlusion_off;
   logic         flush_command;
   logic         start_command;
   logic [7:0]   status_core;
@@ -113,6 +115,7 @@ module omr
     .command_taken       (command_taken),
     .command_busy        (command_busy),
     .committed_set       (committed_set),
+    .committed_occlusion_off (committed_occlusion_off),
     .core_in_reset       (core_in_reset),
     .both_in_reset_clear (both_in_reset_clear),
     .core_status         (core_status)
@@ -129,12 +132,14 @@ module omr
     .command_taken       (command_taken),
     .command_busy        (command_busy),
     .committed_set       (committed_set),
+    .committed_occlusion_off (committed_occlusion_off),
     .core_in_reset       (core_in_reset),
     .both_in_reset_clear (both_in_reset_clear),
     .core_status         (core_status),
     .config_update       (config_update),
     .config_is_commit    (config_is_commit),
     .config_data         (config_data),
+    .config_occlusion_off (config_occlusion_off),
     .flush_command       (flush_command),
     .start_command       (start_command),
     .status_core         (status_core)
@@ -194,6 +199,7 @@ module omr
   logic [7:0]             stage2_edge_gain;
   omr_breakpoint_t [3:0]  stage4_breakpoint;
   logic [7:0]             stage9_match_gain;
+  logic                   stage13_occlusion_off;
   logic [11:0]            stage9_match_error_fg;
   logic [11:0]            stage9_match_error_bg;
   logic                   mask_valid_register;
@@ -205,6 +211,7 @@ module omr
     .config_update         (config_update),
     .config_is_commit      (config_is_commit),
     .config_data           (config_data),
+    .config_occlusion_off  (config_occlusion_off),
     .flush_command         (flush_command),
     .start_command         (start_command),
     .running               (running),
@@ -251,6 +258,7 @@ module omr
     .stage2_edge_gain      (stage2_edge_gain),
     .stage4_breakpoint     (stage4_breakpoint),
     .stage9_match_gain     (stage9_match_gain),
+    .stage13_occlusion_off (stage13_occlusion_off),
     .stage9_match_error_fg (stage9_match_error_fg),
     .stage9_match_error_bg (stage9_match_error_bg),
     .mask_valid_register   (mask_valid_register)
@@ -634,6 +642,7 @@ module omr
     .match_error_fg (stage9_match_error_fg),
     .match_error_bg (stage9_match_error_bg),
     .match_gain     (stage9_match_gain),
+    .occlusion_off  (stage13_occlusion_off),
     .mask           (mask_data)
   );
 

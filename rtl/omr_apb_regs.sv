@@ -21,6 +21,7 @@ module omr_apb_regs
   input  logic         command_taken,
   input  logic         command_busy,
   output omr_config_t  committed_set,
+  output logic         committed_occlusion_off,
   input  logic         core_in_reset,
   input  logic         both_in_reset_clear,
   input  logic [7:0]   core_status
@@ -144,6 +145,7 @@ module omr_apb_regs
   logic [8:0]            block_rows;
   logic [7:0]            edge_gain;
   logic [7:0]            match_gain;
+  logic                  occlusion_off;
   omr_breakpoint_t [3:0] breakpoint;
   logic                  block_rows_clock;
   logic                  edge_gain_clock;
@@ -181,8 +183,10 @@ module omr_apb_regs
     .gated_clk (match_gain_clock)
   );
 
+  // OCCLUSION_OFF is held beside the configuration set, not in it
   always_ff @(posedge match_gain_clock) begin
-    match_gain <= reset ? register_default.match_gain : write_data_q[7:0];
+    match_gain    <= reset ? register_default.match_gain : write_data_q[7:0];
+    occlusion_off <= reset ? 1'b0 : write_data_q[8];
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_breakpoint
@@ -230,7 +234,8 @@ module omr_apb_regs
   );
 
   always_ff @(posedge committed_clock) begin
-    committed_set <= registers;
+    committed_set           <= registers;
+    committed_occlusion_off <= occlusion_off;
   end
 
   // --------------------------------------------------------------------------
@@ -255,7 +260,7 @@ module omr_apb_regs
       read_value[7:0] = edge_gain;
     end
     if (hit_match_gain) begin
-      read_value[7:0] = match_gain;
+      read_value[8:0] = {occlusion_off, match_gain};
     end
     for (int index = 0; index < 4; index++) begin
       if (hit_breakpoint[index]) begin

@@ -22,12 +22,14 @@ module omr_config_sync
   output logic         command_taken,
   output logic         command_busy,
   input  omr_config_t  committed_set,
+  input  logic         committed_occlusion_off,
   output logic         core_in_reset,
   output logic         both_in_reset_clear,
   output logic [7:0]   core_status,
   output logic         config_update,
   output logic         config_is_commit,
   output omr_config_t  config_data,
+  output logic         config_occlusion_off,
   output logic         flush_command,
   output logic         start_command,
   input  logic [7:0]   status_core
@@ -201,7 +203,8 @@ module omr_config_sync
   );
 
   always_ff @(posedge capture_clock) begin
-    config_data <= committed_set;
+    config_data          <= committed_set;
+    config_occlusion_off <= committed_occlusion_off;
   end
 
   always_ff @(posedge clk) begin

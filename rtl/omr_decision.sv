@@ -9,6 +9,7 @@ module omr_decision (
   input  logic [11:0]      match_error_fg,
   input  logic [11:0]      match_error_bg,
   input  logic [7:0]       match_gain,
+  input  logic             occlusion_off,
   output logic [7:0]       mask
 );
 
@@ -154,13 +155,17 @@ module omr_decision (
 
   // No class sum exceeds T, so the score is at most 257 and the weight fits
   // in 6 bits.
+  // With OCCLUSION_OFF set for the pixel's frame, cover (2) and uncover (3)
+  // leave as background (1) with their weight.
   logic [14:0] weight_sum;
+  logic [1:0]  mask_label;
   logic [7:0]  stage14_mask;
 
   assign weight_sum = 15'(stage13_score) * 15'd63 + 15'd128;
+  assign mask_label = (occlusion_off & stage13_label[1]) ? 2'd1 : stage13_label;
 
   always_ff @(posedge clk) begin
-    stage14_mask <= {stage13_label, 6'(weight_sum >> 8)};
+    stage14_mask <= {mask_label, 6'(weight_sum >> 8)};
   end
 
   assign mask = stage14_mask;

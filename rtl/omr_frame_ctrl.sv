@@ -13,6 +13,7 @@ module omr_frame_ctrl
   input  logic                   config_update,
   input  logic                   config_is_commit,
   input  omr_config_t            config_data,
+  input  logic                   config_occlusion_off,
   input  logic                   flush_command,
   input  logic                   start_command,
   output logic                   running,
@@ -73,6 +74,7 @@ module omr_frame_ctrl
   output logic [7:0]             stage2_edge_gain,
   output omr_breakpoint_t [3:0]  stage4_breakpoint,
   output logic [7:0]             stage9_match_gain,
+  output logic                   stage13_occlusion_off,
   output logic [11:0]            stage9_match_error_fg,
   output logic [11:0]            stage9_match_error_bg,
   output logic                   mask_valid_register
@@ -86,6 +88,7 @@ module omr_frame_ctrl
   logic        pending_valid;
   logic        pending_clock;
   omr_config_t pending_config;
+  logic        pending_occlusion_off;
 
   assign commit_arrives = config_update & config_is_commit;
 
@@ -107,7 +110,8 @@ module omr_frame_ctrl
   );
 
   always_ff @(posedge pending_clock) begin
-    pending_config <= config_data;
+    pending_config        <= config_data;
+    pending_occlusion_off <= config_occlusion_off;
   end
 
   // --------------------------------------------------------------------------
@@ -200,8 +204,11 @@ module omr_frame_ctrl
     end
   end
 
+  logic [1:0] slot_occlusion_off;
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     omr_config_t slot_register;
+    logic        occlusion_off;
 
     omr_clock_gate u_slot_gate (
       .clk       (clk),
@@ -212,9 +219,11 @@ module omr_frame_ctrl
 
     always_ff @(posedge slot_clock[slot]) begin
       slot_register <= pending_config;
+      occlusion_off <= pending_occlusion_off;
     end
 
-    assign slot_config[slot] = slot_register;
+    assign slot_config[slot]        = slot_register;
+    assign slot_occlusion_off[slot] = occlusion_off;
   end
 
   // --------------------------------------------------------------------------
@@ -606,11 +615,13 @@ module omr_frame_ctrl
   logic [1:0]                   copy_clock;
   logic [1:0][7:0]              copy_edge_gain;
   logic [1:0][7:0]              copy_match_gain;
+  logic [1:0]                   copy_occlusion_off;
   omr_breakpoint_t [1:0][3:0]   copy_breakpoint;
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     logic [7:0]            edge_gain;
     logic [7:0]            match_gain;
+    logic                  occlusion_off;
     omr_breakpoint_t [3:0] breakpoint;
 
     omr_clock_gate u_copy_gate (
@@ -622,12 +633,14 @@ module omr_frame_ctrl
 
     always_ff @(posedge copy_clock[copy]) begin
       edge_gain  <= slot_config[copy].edge_gain;
-      match_gain <= slot_config[copy].match_gain;
-      breakpoint <= slot_config[copy].breakpoint;
+      match_gain    <= slot_config[copy].match_gain;
+      occlusion_off <= slot_occlusion_off[copy];
+      breakpoint    <= slot_config[copy].breakpoint;
     end
 
     assign copy_edge_gain[copy]  = edge_gain;
-    assign copy_match_gain[copy] = match_gain;
+    assign copy_match_gain[copy]    = match_gain;
+    assign copy_occlusion_off[copy] = occlusion_off;
     assign copy_breakpoint[copy] = breakpoint;
   end
 
@@ -666,6 +679,16 @@ module omr_frame_ctrl
   assign stage2_edge_gain    = copy_edge_gain[stage_select[2]];
   assign stage4_breakpoint   = copy_breakpoint[stage_select[4]];
   assign stage9_match_gain   = copy_match_gain[stage_select[9]];
+
+  // OCCLUSION_OFF is taken at stage 9 like MATCH_GAIN and carried with the
+  // pixel to stage 13, where the label is loaded into the mask register.
+  logic [13:10] stage_occlusion_off;
+
+  always_ff @(posedge clk) begin
+    stage_occlusion_off <= {stage_occlusion_off[12:10], copy_occlusion_off[stage_select[9]]};
+  end
+
+  assign stage13_occlusion_off = stage_occlusion_off[13];
 
   // --------------------------------------------------------------------------
   // Match error capture

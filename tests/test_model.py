@@ -27,6 +27,15 @@ def test_register_fields():
     assert noisy.breakpoints[0] == (0x010, 0xFF, 0x10)
 
 
+def test_occlusion_off_field():
+    assert not DEFAULT.occlusion_off
+    assert omr.Config.from_registers((5, 32, 0x2FF, 0, 0, 0, 0)).occlusion_off is False
+    field = omr.Config.from_registers((5, 32, 0xFFFFFF10, 0, 0, 0, 0))
+    assert (field.match_gain, field.occlusion_off) == (0x10, True)
+    assert field.registers()[2] == 0x110
+    assert omr.Config.from_registers(field.registers()) == field
+
+
 # =============================================================================
 # Edge strength
 # =============================================================================
@@ -164,6 +173,13 @@ def test_decide(scores, pen_fg, pen_bg, mask):
     assert omr.decide(scores, pen_fg, pen_bg)[2] == mask
 
 
+@pytest.mark.parametrize("label, weight, mask", [
+    (0, 25, 25), (1, 25, 64 + 25), (2, 31, 64 + 31), (3, 32, 64 + 32), (2, 0, 64), (3, 63, 64 + 63),
+])
+def test_occlusion_off_mask(label, weight, mask):
+    assert omr.occlusion_off_mask(label, weight) == mask
+
+
 # =============================================================================
 # Whole frames
 # =============================================================================
@@ -184,6 +200,27 @@ def test_uniform_frame(taps):
     config = omr.Config(5, 32, 16, DEFAULT.breakpoints)
     frame = flat_frame(5, (500, 500, 500), (500, 500, 500), 2)
     assert (omr.compute_frame(frame, config, *taps) == 128 + 63).all()
+
+
+@pytest.mark.parametrize("label, mask", [(0, 63), (1, 64 + 63), (2, 64 + 63), (3, 64 + 63)])
+def test_uniform_frame_occlusion_off(label, mask):
+    config = omr.Config(5, 32, 16, DEFAULT.breakpoints, occlusion_off=True)
+    frame = flat_frame(5, (500, 500, 500), (500, 500, 500), label)
+    assert (omr.compute_frame(frame, config) == mask).all()
+
+
+def test_occlusion_off_keeps_weight():
+    rng = np.random.default_rng(3)
+    frame = flat_frame(2, (500, 400, 300), (480, 420, 300), 0)
+    frame.records["label"][:] = rng.integers(0, 4, (2, 16))
+    frame.guide[:] = rng.integers(300, 700, frame.guide.shape)
+    clear = omr.Config(2, 32, 16, DEFAULT.breakpoints)
+    decision, detail = omr.compute_frame(frame, clear, detail=True)
+    masks = omr.compute_frame(frame, omr.Config(2, 32, 16, DEFAULT.breakpoints, occlusion_off=True))
+    occluded = detail["label"] >= 2
+    assert occluded.any() and (~occluded).any()
+    assert (masks[~occluded] == decision[~occluded]).all()
+    assert (masks[occluded] == 64 + decision[occluded] % 64).all()
 
 
 def test_zero_total():
