@@ -99,7 +99,6 @@ module omr_label_store (
   logic       frame_end;
   logic       first_position;
   logic       first_offered;
-  logic       offered;
   logic       slot_held;
   logic       frame_confirm;
   logic       row_clock;
@@ -111,9 +110,9 @@ module omr_label_store (
   assign frame_end      = row_end & last_row;
   assign first_position = (column_count == 4'd0) & (row_count == 9'd0);
 
-  // The slot is requested once the first record of the frame has been offered,
-  // so that a COMMIT arriving before that record still applies to the frame.
-  assign first_offered   = seeking ? (taken & marker) : (~frame_ready & (input_valid | offered));
+  // The slot is requested only while the first record of the frame is in the port
+  // register, so a record that is withdrawn before the slot frees claims nothing.
+  assign first_offered   = seeking ? (taken & marker) : (~frame_ready & input_valid);
   assign slot_held       = slot_valid[frame_number[0]] & (slot_frame[frame_number[0]] == frame_number);
   assign slot_open       = first_offered & ~slot_valid[frame_number[0]];
   assign frame_confirm   = ~seeking & ~frame_ready & slot_held;
@@ -123,7 +122,6 @@ module omr_label_store (
     if (reset) begin
       seeking      <= 1'b1;
       frame_ready  <= 1'b0;
-      offered      <= 1'b0;
       frame_number <= 2'd0;
       column_count <= 4'd0;
       marker_error <= 1'b0;
@@ -132,8 +130,6 @@ module omr_label_store (
         seeking      <= 1'b0;
         column_count <= column_count + 4'd1;
       end
-
-      offered <= first_offered & ~frame_confirm;
 
       if (push & frame_end) begin
         frame_ready  <= 1'b0;

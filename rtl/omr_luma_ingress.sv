@@ -70,7 +70,6 @@ module omr_luma_ingress (
   logic        frame_end;
   logic        first_position;
   logic        first_offered;
-  logic        offered;
   logic        slot_held;
   logic        frame_confirm;
   logic        line_clock;
@@ -82,9 +81,9 @@ module omr_luma_ingress (
   assign frame_end      = line_end & last_line;
   assign first_position = (word_count == 5'd0) & (line_count == 12'd0);
 
-  // The slot is requested once the first item of the frame has been offered,
-  // so that a COMMIT arriving before that item still applies to the frame.
-  assign first_offered   = seeking ? (taken & marker) : (~frame_ready & (input_valid | offered));
+  // The slot is requested only while the first item of the frame is in the port
+  // register, so an item that is withdrawn before the slot frees claims nothing.
+  assign first_offered   = seeking ? (taken & marker) : (~frame_ready & input_valid);
   assign slot_held       = slot_valid[frame_number[0]] & (slot_frame[frame_number[0]] == frame_number);
   assign slot_open       = first_offered & ~slot_valid[frame_number[0]];
   assign frame_confirm   = ~seeking & ~frame_ready & slot_held;
@@ -94,7 +93,6 @@ module omr_luma_ingress (
     if (reset) begin
       seeking      <= 1'b1;
       frame_ready  <= 1'b0;
-      offered      <= 1'b0;
       frame_number <= 2'd0;
       word_count   <= 5'd0;
       marker_error <= 1'b0;
@@ -103,8 +101,6 @@ module omr_luma_ingress (
         seeking    <= 1'b0;
         word_count <= word_count + 5'd1;
       end
-
-      offered <= first_offered & ~frame_confirm;
 
       if (push & frame_end) begin
         frame_ready  <= 1'b0;
