@@ -62,15 +62,22 @@ module omr
     .reset_n_pin (rst_n),
     .test_mode   (test_mode),
     .reset       (core_reset),
-    .reset_n     (core_reset_n)
+    .reset_n     (core_reset_n),
+    .reset_held  ()
   );
 
+  // The request toggle, the held command, the reload flag and the committed
+  // set survive an APB reset, and presetn would reach their next-state cones
+  // at different times within a pclk cycle. The APB logic therefore takes the
+  // copy of its reset that asserts on a pclk edge, and only apb_ready is cut
+  // at once.
   omr_reset_sync u_apb_reset_sync (
     .clk         (apb_clock),
     .reset_n_pin (presetn),
     .test_mode   (test_mode),
-    .reset       (apb_reset),
-    .reset_n     (apb_reset_n)
+    .reset       (),
+    .reset_n     (apb_reset_n),
+    .reset_held  (apb_reset)
   );
 
   assign scan_out = 8'd0;

@@ -7,11 +7,13 @@ module omr_reset_sync (
   input  logic reset_n_pin,
   input  logic test_mode,
   output logic reset,
-  output logic reset_n
+  output logic reset_n,
+  output logic reset_held
 );
 
   logic stage1;
   logic stage2;
+  logic held;
 
   // Asynchronous assertion, synchronous release
   always_ff @(posedge clk or negedge reset_n_pin) begin
@@ -24,8 +26,17 @@ module omr_reset_sync (
     end
   end
 
-  // The pin acts directly in test mode, because these two flops are left out of scan.
-  assign reset_n = test_mode ? reset_n_pin : stage2;
-  assign reset   = ~reset_n;
+  // Assertion on a clock edge, release with reset_n. The flop samples
+  // stage1, which is set one edge before stage2, so both release at one
+  // edge. One stage is enough, because the flop has most of a clock period
+  // to settle before any register reads it.
+  always_ff @(posedge clk) begin
+    held <= ~stage1;
+  end
+
+  // The pin acts directly in test mode, because both stages are left out of scan.
+  assign reset_n    = test_mode ? reset_n_pin : stage2;
+  assign reset      = ~reset_n;
+  assign reset_held = test_mode ? ~reset_n_pin : held;
 
 endmodule
