@@ -128,7 +128,8 @@ the chip must time them with propagated clocks. For the rising edge of
 
 Both reset inputs are active low and can be asserted at any time. Their
 release is synchronized inside the block. Every reset must last at least 4
-cycles of its domain's clock, with both clocks running, as given in the
+cycles of its domain's clock, with both clocks running, and resets that
+overlap must overlap for at least 4 ``pclk`` cycles, as given in the
 Sechelt-OMR interface description, section 5.1.
 
 At power-up, ``rst_n`` and ``presetn`` are asserted together with both clocks

@@ -88,7 +88,8 @@ scan_out           out  8      scan chain outputs
 =================  ===  =====  ===============================================
 
 A transfer takes place on a rising ``clk`` edge at which valid and ready are
-both high. The mask has no ready, because the interpolator takes one mask in
+both high. A source may withdraw valid before its item is taken and offer the
+same item later. The mask has no ready, because the interpolator takes one mask in
 every cycle. Every input is registered at the port with no logic ahead of the
 register. Every ready, ``mask_valid``, ``mask_data`` and ``apb_ready`` comes
 from a register through at most its reset gate. No port has a skid buffer.
@@ -180,7 +181,8 @@ The STATUS bits are listed below.
 ====  ============  ==========================================================
 Bit   Name          Set while
 ====  ============  ==========================================================
-0     BUSY          a command is in flight (section 4.1)
+0     BUSY          a command is in flight (section 4.1), or the core has
+                    left reset and its reload has not yet arrived
 1     SWITCHED      the last COMMIT has reached a frame (section 4.2)
 2     LINE_PENDING  a frame's last line waits to be emitted (section 4.5)
 3     RUNNING       the START command has taken effect since the last core
@@ -256,11 +258,12 @@ its own first frame marker (section 2.3).
 4.2 Frame configuration
 -----------------------
 
-The configuration of a frame is chosen once, when the first item of that
-frame arrives on any of the four streams, and is used for the whole frame on
-every stream and in every mask of it. The chosen set is the one carried by the
-last COMMIT or RELOAD to have arrived in ``clk`` before that cycle, so a COMMIT
-that arrives in the same cycle as the frame's first item applies to the next
+The configuration of a frame is chosen once, in the first cycle after START
+in which the first item of that frame is offered on any of the four streams
+while the frame's slot is free, whether or not the item is taken then. It is
+used for the whole frame on every stream and in every mask of it. The chosen
+set is the one carried by the last COMMIT or RELOAD to have arrived in ``clk``
+before that cycle, so a COMMIT that arrives in that cycle applies to the next
 frame to open.
 From release 1.3 the set includes OCCLUSION_OFF, which is chosen with the
 rest of it.
@@ -270,8 +273,9 @@ for odd frames. A stream that reaches the first item of frame F while the
 slot is still held by frame F-2 waits with its ready low until every pass of
 frame F-2 has been launched.
 
-``STATUS.SWITCHED`` is cleared when a COMMIT arrives in ``clk`` and set when
-the first mask of a frame that uses that configuration is launched.
+``STATUS.SWITCHED`` is cleared by a core reset and when a COMMIT arrives in
+``clk``, and set when the first mask of a frame that uses the set of the last
+COMMIT or RELOAD to arrive is launched.
 
 4.3 Passes and mask timing
 --------------------------
@@ -316,7 +320,9 @@ While the next line is not admitted, pixel 127 of the current line can be
 accepted only on alternate edges, because ``guide_ready`` for the following
 edge is loaded before it is known whether pixel 127 transfers. The guide
 source must then leave at most 4 idle edges before pixel 127 for the latency
-bound of section 4.3 to hold.
+bound of section 4.3 to hold. If a FLUSH arrives in the cycle that ends with
+the edge accepting the next frame's guide pixel (0, 0), pixel 1 is refused at
+the following edge.
 
 How far the luma and label streams can run ahead of the passes is given in
 the Sechelt-OMR block specification, section 4.3.
@@ -325,7 +331,7 @@ the Sechelt-OMR block specification, section 4.3.
 ---------
 
 ``STATUS.LINE_PENDING`` is set while a frame's last line has entered in full
-and has not been emitted. A FLUSH that arrives while it is set runs a flush
+and the pass that emits it has not started. A FLUSH that arrives while it is set runs a flush
 pass, which emits that line with one launch in every cycle and no guide input,
 and clears it. Software must see ``LINE_PENDING`` set before writing FLUSH.
 
@@ -347,7 +353,10 @@ Every ready, ``mask_valid`` and ``apb_ready`` is gated at the port by its
 domain's reset, so it falls in the same instant as the reset pin and no port
 accepts a transfer on the first edge of a reset, even with the clock stopped.
 Both clocks must run while a reset is asserted, for at least 4 cycles of the
-domain's own clock.
+domain's own clock. Resets that overlap must overlap for at least 4 ``pclk``
+cycles. An APB access that begins in the 2 ``pclk`` cycles after ``presetn``
+rises waits with ``apb_ready`` low until the APB domain has left reset, and
+then completes as usual.
 
 5.2 Power-up
 ------------
@@ -355,8 +364,8 @@ domain's own clock.
 When both resets are asserted together for at least 4 ``pclk`` cycles, the
 APB registers and the committed set take the reset values of section 3.2. As
 after every core reset, the block then sends one RELOAD, here of the default
-set, and STATUS reads BUSY and CORE_RESET until it has arrived, within about
-eight ``pclk`` cycles of the later release. No other command is sent. Every
+set, and STATUS reads BUSY and CORE_RESET until it has arrived, within 8 ``pclk``
+cycles of the later release. No other command is sent. Every
 stream ready stays low until START.
 
 5.3 Core reset
@@ -410,13 +419,19 @@ resource is given below.
      - The RELOAD is sent before every command written after the core
        requested it.
    * - ``CONTROL`` write while the core is in reset
-     - The write completes within a few ``pclk`` cycles. A COMMIT updates the committed set, which
-       the RELOAD then carries. A FLUSH or START is discarded.
+     - The write waits only for a command still in flight, as at any time,
+       and sends no command. A COMMIT updates the committed set, which the
+       RELOAD then carries. A FLUSH or START is discarded.
    * - Any other APB access while the core is in reset
      - The access completes normally.
    * - APB reset during an APB transfer
      - ``apb_ready`` falls with ``presetn`` and the transfer does not
-       complete.
+       complete at the port. The APB registers and the command handshake
+       take the reset at the first ``pclk`` edge after ``presetn`` falls, so
+       a write that would complete at that edge still takes effect, and a
+       CONTROL write then sends its command whole. A CONTROL write whose
+       ``apb_ready`` has risen has already sent its command, which completes
+       once.
    * - APB reset and a command in flight
      - The command completes once. The APB registers return to their reset
        values, and the committed set is kept.
@@ -424,15 +439,16 @@ resource is given below.
      - The command is lost. The set of a lost COMMIT is already in the
        committed set, so the RELOAD carries it.
    * - COMMIT and the first item of a frame on any stream
-     - The frame uses the set that had arrived in ``clk`` when its first item
-       arrived on any stream. A COMMIT that arrives later applies to the next
-       frame to open.
+     - The frame uses the set that had arrived in ``clk`` before the cycle in
+       which its configuration is chosen (section 4.2). A COMMIT that arrives
+       in that cycle or later applies to the next frame to open.
    * - Two or more streams open the same frame in one cycle
      - The frame gets one configuration.
    * - FLUSH and the first guide pixel of the next frame
      - Whichever arrives first emits the pending line. If both arrive in one
-       cycle, the guide line drives the pass and the FLUSH does nothing, so a
-       line is never emitted twice.
+       cycle, the guide line drives the pass, the FLUSH does nothing, and
+       pixel 1 is refused at the next edge, so a line is never emitted
+       twice.
    * - FLUSH while ``LINE_PENDING`` is clear
      - The FLUSH does nothing.
    * - Next guide line and a running flush pass

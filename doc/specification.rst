@@ -60,7 +60,15 @@ pclk   pclk   10.0 ns                APB registers, asynchronous to clk
 
 Each domain has its own reset synchronizer, with asynchronous assertion and
 two-stage synchronous release, which also gates that domain's readies at the
-ports. Each domain learns that the other is in reset through a synchronizer of
+ports. The request toggle, the held command, the reload flag and the
+committed set keep their values through an APB reset alone, so their
+next-state logic must never see an assertion inside a ``pclk`` cycle. The APB
+domain's registers therefore take a copy of its reset from one more flop,
+which asserts at the first ``pclk`` edge after ``presetn`` falls and releases
+at the same edge as the synchronizer. Only ``apb_ready`` is gated by the
+asynchronous stage. In ``clk`` the registers that a core reset alone leaves,
+the acknowledge toggle and the capture registers, either do not depend on the
+reset or hold a command that the core, already in reset, discards. Each domain learns that the other is in reset through a synchronizer of
 the other domain's synchronized reset. What each reset does at the ports is
 given in the Sechelt-OMR interface description, section 5.
 
@@ -82,7 +90,8 @@ uses a synchronous reset or none. Registers with a load enable are clock-gated
 through the kit's ICG cell with its test enable on ``scan_en``. ``test_mode``
 changes only while both resets are asserted, and in test mode the reset
 synchronizers are bypassed so that the reset pins act directly. ``scan_en`` is
-free in test mode.
+free in test mode. With ``scan_en`` at 0, test mode works as ``func``, with
+the APB domain on ``clk`` and the reset pins acting directly.
 
 3.4 Commands and the configuration crossing
 -------------------------------------------
@@ -104,8 +113,8 @@ arrives earlier was sent for an earlier reset and is dropped, and the request
 is raised again through the handshake. Any other command that reaches ``clk``
 while a reload is owed is dropped as well.
 
-The owed level is synchronized into ``pclk``, where it holds BUSY and
-STATUS.CORE_RESET until the reload has arrived. A command written after the
+The owed level is synchronized into ``pclk``, where it holds
+STATUS.CORE_RESET, and from the release BUSY, until the reload has arrived. A command written after the
 reset therefore never overtakes the reload, even after a core reset too short
 for ``pclk`` to sample.
 
@@ -166,7 +175,9 @@ running line L is written only when the pass of running line L-20 has been
 launched in full, so that a slot is freed only after the last pass that reads
 it. The record store holds 8 block rows at running block row modulo 8. Block
 row R is written only when every pass of block row R-7 has been launched in
-full. With every input valid, luma runs 19 lines and records 6 block rows
+full. The luma ports can take up to 4 words of a line, and the label port up to
+2 records of a block row, before the rule allows that line or row to be
+written. With every input valid, luma runs 19 lines and records 6 block rows
 ahead of the pass.
 
 4.4 Flush
