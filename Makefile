@@ -183,13 +183,8 @@ DB ?= $(RESULTS)/3_place.odb
 check-slices:
 	OMR_DB=$(DB) OMR_FLOW=$(FLOW) $(OPENROAD) $(FLOW)/scripts/check_slices.tcl
 
-# The whole sign-off run and the project's own checks on the final database,
-# and the same for the metal-only change on it (eco/eco.mk). With make -k
-# each half runs whatever the other gave, and with -j they run side by side.
-.PHONY: signoff-release
-signoff: signoff-release eco-signoff
-
-signoff-release: $(STAMPS)/final.done
+# The whole sign-off run and the project's own checks on the final database
+signoff: $(STAMPS)/final.done bench-src
 	scripts/run_signoff.sh
 
 # Clock tree figures in both modes at both corners, one corner a session
@@ -231,8 +226,29 @@ picture:
 # Hand-off views and the slice placement on their own (flow/views.mk)
 -include $(FLOW)/views.mk
 
-# Metal-only ECOs on the released database (eco/eco.mk)
--include eco/eco.mk
+# =============================================================================
+# Testbench
+# =============================================================================
+
+# The testbench and its cases stay as released with release 1.2. Each later
+# change adds its tests as a patch, applied in the order below to a copy
+# under build/bench, and regenerates the case folders that it changes. The
+# case generator reads the RTL package beside it, hence the copy of rtl/.
+BENCH_CHANGES := eco/occlusion_off eco/first_item_apb_reset
+BENCH_SRC     := build/bench/src
+BENCH_PATCHES  = $(addsuffix /tb.patch,$(BENCH_CHANGES))
+BENCH_CASES    = $(addsuffix /make_cases.sh,$(BENCH_CHANGES))
+BENCH_COPIED  := rtl tb tests model design.json
+
+.PHONY: bench-src
+bench-src: $(BENCH_SRC)/.done
+$(BENCH_SRC)/.done: $(BENCH_PATCHES) $(wildcard $(BENCH_CASES)) scripts/bench_design.py $(shell find $(BENCH_COPIED) -type f 2>/dev/null)
+	rm -rf $(BENCH_SRC) && mkdir -p $(BENCH_SRC)
+	cp -r $(BENCH_COPIED) $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH_SRC) < $$patch || exit 1; done
+	for cases in $(BENCH_CASES); do if [ -f $$cases ]; then bash $$cases $(BENCH_SRC) || exit 1; fi; done
+	python3 scripts/bench_design.py $(BENCH_SRC)
+	touch $@
 
 # =============================================================================
 # Continuous integration
@@ -253,14 +269,11 @@ ci:
 	$(MAKE) --no-print-directory -k -j3 ci-function ci-flow
 	@echo "ci: PASS"
 
-ci-function:
+ci-function: bench-src
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	signoff run signoff/omr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+	signoff run signoff/omr_released_bench.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/released_bench
 	scripts/run_fourstate.sh
-	$(MAKE) --no-print-directory eco-src
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
-	signoff run signoff/omr_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco
-	FOURSTATE_OUT=build/eco/$(ECO)/fourstate scripts/run_fourstate.sh $(ECO_SRC)/rtl/*.sv
 
 # The stage reports of ORFS (report_metrics) are skipped in CI, because no
 # CI check reads them and they hold the flow back by several minutes. The

@@ -21,8 +21,8 @@ platform_exports   = $(call orfs_in,$(1)) $(addprefix print-,$(PLATFORM_VARIABLE
 # Views
 # =============================================================================
 
-# The hand-off is release 1.3, the OCCLUSION_OFF change on release 1.2's layout
-VIEWS_DB   ?= $(WORK)/results/asap7/omr/occlusion_off/6_final.odb
+# Views of the final database
+VIEWS_DB   ?= $(WORK)/results/asap7/omr/base/6_final.odb
 VIEWS_GDS  ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_OUT  ?= $(WORK)/views
 VIEWS_WORK  = $(VIEWS_OUT)/work

@@ -50,12 +50,14 @@ power_sources() {
     cmp signoff/omr_power.toml "$out/omr_power.toml"
 }
 
-for file in "$results/6_final.odb" "$results/6_final.gds" "$results/6_final.v" "$results/1_2_yosys.v"; do
-  [ -f "$file" ] || { echo "run_signoff: FAIL, $file is missing (make final)"; exit 1; }
+for file in "$results/6_final.odb" "$results/6_final.gds" "$results/6_final.v" "$results/1_2_yosys.v" \
+            build/bench/src/design.json; do
+  [ -f "$file" ] || { echo "run_signoff: FAIL, $file is missing (make final bench-src)"; exit 1; }
 done
 
 step power_sources   power_sources
 step signoff         signoff run signoff/omr.toml -j "$jobs" --out "$out/omr" "${record[@]}"
+step released_bench  signoff run signoff/omr_released_bench.toml --only design,bench,gatesim -j "$jobs" --out "$out/released_bench"
 step targets         python3 scripts/check_targets.py --db "$results/6_final.odb" --placed "$results/3_place.odb" --config flow/config.mk
 step slices          make --no-print-directory check-slices DB="$results/6_final.odb"
 step chains          env OMR_DB="$results/6_final.odb" openroad -no_init -no_splash -threads 1 -exit scripts/check_chains.tcl
@@ -67,7 +69,7 @@ step clock_shift_fast clock_report shift fast
 step hold_buffers    env OMR_DB="$results/6_final.odb" openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl
 step fourstate       scripts/run_fourstate.sh
 
-grep -h "^SIGNOFF" "$out/logs/signoff.log"
+grep -h "^SIGNOFF" "$out/logs/signoff.log" "$out/logs/released_bench.log"
 if [ ${#failed[@]} -gt 0 ]; then
   echo "run_signoff: FAIL (${failed[*]})"
   exit 1

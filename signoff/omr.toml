@@ -3,7 +3,9 @@
 # ============================================================================
 
 include = ["signoff/omr.limits.toml", "signoff/omr_power.toml"]
-design  = "design.json"
+# The bench is release 1.2's testbench with the tests of later changes,
+# patched into a copy by make bench-src.
+design  = "build/bench/src/design.json"
 
 [files]
 synth = "build/omr/results/asap7/omr/base/1_2_yosys.v"
@@ -60,8 +62,8 @@ reason = "each reset pin clears its own domain's two-stage synchronizer, which r
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config_sync*request_toggle*", "u_config_sync*reload_sent*", "u_apb_reset_sync*stage2*"]
-reason = "the request toggle, the reload flag and the synchronized APB reset each enter clk through a two-stage omr_sync"
+from   = ["u_config_sync*request_toggle*", "u_config_sync*reload_sent*", "u_apb_reset_sync*held*"]
+reason = "the request toggle, the reload flag and the APB logic reset each enter clk through a two-stage omr_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -71,8 +73,8 @@ reason = "the acknowledge toggle, the reload request, the reload owed, the synch
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs*committed_set*", "u_config_sync*held_command*"]
-reason = "the committed set and the command are held in pclk while a request is in flight, and clk loads them only on a new request from u_request_sync"
+from   = ["u_apb_regs*committed_set*", "u_apb_regs*committed_occlusion_off*", "u_config_sync*held_command*"]
+reason = "the committed set, its OCCLUSION_OFF and the command are held in pclk while a request is in flight, and clk loads them only on a new request from u_request_sync"
 
 # ----------------------------------------------------------------------------
 # Structure
