@@ -2,6 +2,10 @@
 # eco.mk -- metal-only ECOs on the released database
 # =============================================================================
 
+# Release 1.3 only. The Makefile includes this file at commit 7230955, where
+# it builds and signs off the OCCLUSION_OFF change; the current layout is
+# built from rtl/ and does not use it.
+
 # The released RTL, testbench, cases and model stay as they are. Each ECO
 # keeps its changes to them as patches, applied to a copy under build/eco,
 # and its layout change as a script on the released routed database.

@@ -3,6 +3,7 @@
 # eco_design.py -- points a patched copy's design.json into the copy
 # =============================================================================
 
+# Release 1.3 only (eco/eco.mk at commit 7230955)
 import json
 import sys
 from pathlib import Path

@@ -4,6 +4,7 @@
 # ============================================================================
 #
 # usage: scripts/run_signoff_eco.sh [--record]
+# Release 1.3 only, run by make signoff at commit 7230955.
 # ECO=NAME picks the change under eco/ (default occlusion_off). Every step
 # runs, whatever an earlier one gave, and the script fails if any step
 # failed or could not run.

@@ -2,6 +2,7 @@
 # omr_eco.toml -- sign-off of the OCCLUSION_OFF metal-only ECO
 # ============================================================================
 
+# Release 1.3 only, run by make signoff at commit 7230955
 include = ["signoff/omr.limits.toml", "signoff/omr_power.toml"]
 design  = "build/eco/occlusion_off/src/design.json"
 

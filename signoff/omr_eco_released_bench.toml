@@ -2,6 +2,7 @@
 # omr_eco_released_bench.toml -- released testbench on the ECO's netlists
 # ============================================================================
 
+# Release 1.3 only, run by make signoff at commit 7230955
 # Run with --only gatesim. The design is the released one, so its
 # testbench, cases and runs are exactly release 1.2's, while the netlists
 # are the OCCLUSION_OFF change's: with the field clear, every run must pass
