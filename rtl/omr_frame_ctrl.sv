@@ -459,11 +459,15 @@ module omr_frame_ctrl
   // --------------------------------------------------------------------------
 
   logic guide_first_item;
+  logic guide_first_offered;
   logic guide_marker_error;
 
-  assign guide_first_item = entry_first & next_line_top;
-  assign guide_slot_open  = running & guide_valid_register
-                          & (guide_opened ? guide_first_item : guide_marker);
+  // A flush pass runs the column count without guide input, so while it runs
+  // the next frame's first pixel is known by its line alone.
+  assign guide_first_item    = entry_first & next_line_top;
+  assign guide_first_offered = (entry_first | flush_active) & next_line_top;
+  assign guide_slot_open     = running & guide_valid_register
+                             & (guide_opened ? guide_first_offered : guide_marker);
 
   always_ff @(posedge clk) begin
     if (reset) begin

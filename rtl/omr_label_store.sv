@@ -112,7 +112,7 @@ module omr_label_store (
 
   // The slot is requested only while the first record of the frame is in the port
   // register, so a record that is withdrawn before the slot frees claims nothing.
-  assign first_offered   = seeking ? (taken & marker) : (~frame_ready & input_valid);
+  assign first_offered   = seeking ? (running & input_valid & marker) : (~frame_ready & input_valid);
   assign slot_held       = slot_valid[frame_number[0]] & (slot_frame[frame_number[0]] == frame_number);
   assign slot_open       = first_offered & ~slot_valid[frame_number[0]];
   assign frame_confirm   = ~seeking & ~frame_ready & slot_held;

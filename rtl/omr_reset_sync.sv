@@ -13,6 +13,7 @@ module omr_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic held_stage;
   logic held;
 
   // Asynchronous assertion, synchronous release
@@ -26,15 +27,25 @@ module omr_reset_sync (
     end
   end
 
-  // Assertion on a clock edge, release with reset_n. The flop samples
-  // stage1, which is set one edge before stage2, so both release at one
-  // edge. One stage is enough, because the flop has most of a clock period
-  // to settle before any register reads it.
-  always_ff @(posedge clk) begin
-    held <= ~stage1;
+  // Assertion on a clock edge, release with reset_n. held_stage is set with
+  // the pin and cleared at the edge that sets stage1, so held falls at the
+  // edge that sets stage2. It is a set flop rather than a copy of stage1, so
+  // that synthesis cannot merge the two and leave stage1 with two loads.
+  // held samples an asynchronous edge, but has most of a clock period to
+  // settle before any register reads it.
+  always_ff @(posedge clk or negedge reset_n_pin) begin
+    if (!reset_n_pin) begin
+      held_stage <= 1'b1;
+    end else begin
+      held_stage <= 1'b0;
+    end
   end
 
-  // The pin acts directly in test mode, because both stages are left out of scan.
+  always_ff @(posedge clk) begin
+    held <= held_stage;
+  end
+
+  // The pin acts directly in test mode, because the stages are left out of scan.
   assign reset_n    = test_mode ? reset_n_pin : stage2;
   assign reset      = ~reset_n;
   assign reset_held = test_mode ? ~reset_n_pin : held;

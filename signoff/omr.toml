@@ -58,7 +58,7 @@ reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "each reset pin clears its own domain's two-stage synchronizer, which releases it on that domain's clock"
+reason = "each reset pin clears its own domain's two-stage synchronizer, and presetn also sets the first stage of the APB logic reset's two-stage chain; each chain releases on its domain's clock"
 
 [[crossing]]
 scheme = "synchroniser"
