@@ -71,7 +71,9 @@ module omr
   // at different times within a pclk cycle. The APB logic therefore takes the
   // copy of its reset that asserts on a pclk edge, and only apb_ready is cut
   // at once.
-  omr_reset_sync u_apb_reset_sync (
+  omr_reset_sync #(
+    .HELD (1'b1)
+  ) u_apb_reset_sync (
     .clk         (apb_clock),
     .reset_n_pin (presetn),
     .test_mode   (test_mode),
