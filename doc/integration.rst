@@ -283,7 +283,8 @@ assume (Sechelt-OMR block specification, section 10).
 resets are asserted. ``scan_en`` is free in test mode and can toggle on every
 pattern. All scan flops shift on ``clk`` at 200 MHz, because a test clock mux
 clocks the APB domain from ``clk``. In test mode the reset synchronizers are
-bypassed, so ``rst_n`` and ``presetn`` act directly. The scan ports are listed
+bypassed, so ``rst_n`` and ``presetn`` act directly and must be driven as
+synchronous inputs of ``clk``. The scan ports are listed
 below.
 
 ==============  ===  =====  ================================================

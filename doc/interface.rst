@@ -385,7 +385,8 @@ then write START, so that all streams resume on one common frame.
 
 An APB reset alone (``presetn``) returns the APB registers to their reset
 values. The committed set and the configurations held in the core are kept,
-and no command is sent.
+and the reset sends no command. A transfer that would complete at the first
+``pclk`` edge after ``presetn`` falls still takes effect (section 6).
 
 6. Ordering and collisions
 ==========================

@@ -63,12 +63,14 @@ two-stage synchronous release, which also gates that domain's readies at the
 ports. The request toggle, the held command, the reload flag and the
 committed set keep their values through an APB reset alone, so their
 next-state logic must never see an assertion inside a ``pclk`` cycle. The APB
-domain's registers therefore take a copy of its reset from one more flop,
-which asserts at the first ``pclk`` edge after ``presetn`` falls and releases
-at the same edge as the synchronizer. Only ``apb_ready`` is gated by the
-asynchronous stage. In ``clk`` the registers that a core reset alone leaves,
-the acknowledge toggle and the capture registers, either do not depend on the
-reset or hold a command that the core, already in reset, discards. Each domain learns that the other is in reset through a synchronizer of
+domain's registers therefore take a copy of its reset from a two-stage chain
+of their own, which asserts at the first ``pclk`` edge after ``presetn`` falls
+and releases at the same edge as the synchronizer. Only ``apb_ready`` is gated
+by the asynchronous stage. In ``clk`` the registers that a core reset alone
+leaves are the acknowledge toggle, the capture registers and the line records
+of the passes. They either do not depend on the reset, or hold a command that
+the core, already in reset, discards, or are loaded again at the first pass
+after the release. Each domain learns that the other is in reset through a synchronizer of
 the other domain's synchronized reset. What each reset does at the ports is
 given in the Sechelt-OMR interface description, section 5.
 
@@ -91,7 +93,9 @@ through the kit's ICG cell with its test enable on ``scan_en``. ``test_mode``
 changes only while both resets are asserted, and in test mode the reset
 synchronizers are bypassed so that the reset pins act directly. ``scan_en`` is
 free in test mode. With ``scan_en`` at 0, test mode works as ``func``, with
-the APB domain on ``clk`` and the reset pins acting directly.
+the APB domain on ``clk`` and the reset pins acting directly. The reset pins
+are then synchronous inputs, timed against ``clk`` by the ``shift``
+constraints, and the tester must drive them so.
 
 3.4 Commands and the configuration crossing
 -------------------------------------------
