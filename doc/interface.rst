@@ -386,7 +386,9 @@ then write START, so that all streams resume on one common frame.
 An APB reset alone (``presetn``) returns the APB registers to their reset
 values. The committed set and the configurations held in the core are kept,
 and the reset sends no command. A transfer that would complete at the first
-``pclk`` edge after ``presetn`` falls still takes effect (section 6).
+``pclk`` edge after ``presetn`` falls still takes effect (section 6), so after
+an APB reset that cut a COMMIT short, software writes the set and COMMIT
+again.
 
 6. Ordering and collisions
 ==========================
@@ -428,11 +430,13 @@ resource is given below.
    * - APB reset during an APB transfer
      - ``apb_ready`` falls with ``presetn`` and the transfer does not
        complete at the port. The APB registers and the command handshake
-       take the reset at the first ``pclk`` edge after ``presetn`` falls, so
-       a write that would complete at that edge still takes effect, and a
-       CONTROL write then sends its command whole. A CONTROL write whose
-       ``apb_ready`` has risen has already sent its command, which completes
-       once.
+       see the reset from the first ``pclk`` edge after ``presetn`` falls,
+       and the registers read their reset values from the second. A write
+       that would complete at that first edge therefore still takes effect,
+       and a CONTROL write then sends its command whole, so software must
+       take a CONTROL write cut short by ``presetn`` as possibly done. A
+       CONTROL write whose ``apb_ready`` has risen has already sent its
+       command, which completes once.
    * - APB reset and a command in flight
      - The command completes once. The APB registers return to their reset
        values, and the committed set is kept.
