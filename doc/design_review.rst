@@ -586,3 +586,99 @@ review, from the testbench work and from the first sign-off of the change
      - None. It is read after each reset alone elsewhere in the resets and
        commands runs.
      - Open (verification report).
+
+7. Findings from the slot request and APB reset fixes
+=====================================================
+
+Release 1.4 requests a frame's slot only while its first item is offered,
+and gives the APB logic a reset that asserts on a ``pclk`` edge. Both fixes
+were worked through by a reviewer who had not written them, with directed
+RTL simulations of every order of COMMIT, slot release, offer and
+withdrawal on each stream, ``presetn`` falling at four phases before a
+COMMIT's completing edge, short and overlapping reset pulses and the
+release of ``presetn`` near an edge, and with sign-off's crossings check and
+OpenSTA on a tree-stage database. The findings are listed below. H-1 to H-3
+and H-8 were fixed in the RTL before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - The first form of the held copy sampled ``stage1`` of the APB reset
+       synchronizer, which then fed two flops. Sign-off's crossings check
+       failed on a tree-stage database: stage 1 of 2 must feed one
+       flip-flop of its own clock and nothing else.
+     - serious
+     - The copy samples a flop of its own, set with ``presetn`` and cleared
+       at the edge that sets ``stage1``, so it still releases at the edge of
+       ``stage2``. A set flop cannot be merged with ``stage1`` by synthesis.
+     - Crossings in the sign-off of the release run.
+   * - H-2
+     - In the seeking state after START, the luma and label streams claimed
+       frame 0's slot only when the marker item was taken. A marker offered
+       while ready was still low and then withdrawn claimed nothing, so a
+       COMMIT that arrived before the second offer reached frame 0. The
+       guide stream claimed in the same case.
+     - moderate
+     - While seeking, the luma and label streams claim on ``running``,
+       valid and the marker, as the guide does.
+     - Bench case in the resets run (verification report, section 12).
+   * - H-3
+     - A flush pass runs the guide's column count without guide input, so
+       pixel (0, 0) of the next frame offered during the pass claimed its
+       slot only when the pass ended, up to 128 cycles late, and a COMMIT
+       that arrived during the pass reached that frame.
+     - moderate
+     - The guide's claim also counts column 0 while a flush pass runs. The
+       marker check keeps its own test, and no guide pixel enters during a
+       flush pass.
+     - Bench case in the flush run (verification report, section 12).
+   * - H-4
+     - The interface description said that an APB reset alone sends no
+       command, while a CONTROL write that would complete at the first
+       ``pclk`` edge after ``presetn`` falls now takes effect without
+       ``apb_ready`` at the port. It also gave the first edge as the one at
+       which the registers take the reset, though they read their defaults
+       from the second.
+     - minor
+     - Interface description, sections 5.4 and 6, state both, and that
+       software takes a cut-short CONTROL write as possibly done.
+     - Documents.
+   * - H-5
+     - In test mode the reset pins act directly, so ``presetn`` again
+       reaches the handshake's next-state logic anywhere in a ``clk`` cycle.
+     - minor
+     - None in the RTL. The block specification (section 3.3) and the
+       integration notes (section 8) say that the reset pins are then
+       synchronous inputs of ``clk``, as the ``shift`` constraints time them.
+     - Documents.
+   * - H-6
+     - The block specification named the acknowledge toggle and the capture
+       registers as the ``clk`` registers that a core reset alone leaves.
+       The pass line records are also left, and their clock gate's enable
+       holds the core reset.
+     - minor
+     - None in the RTL: the records are loaded again at the first pass
+       after the release. Section 3.2 names them.
+     - Documents.
+   * - H-7
+     - The held copy samples an asynchronous edge and relies on settling
+       before its readers' next edge. Its paths are ordinary ``pclk`` paths
+       with a 10 ns budget, and no constraint keeps a margin on them.
+     - minor
+     - None. On the tree-stage database the worst path from the copy, to
+       the committed set's clock gate, had 9.59 ns of slack at TT.
+     - Open.
+   * - H-8
+     - The core instance of ``omr_reset_sync`` built the copy and left it
+       open. The synthesized netlist kept that flop until placement removed
+       it, so the synthesized and final netlists differed by a register.
+     - minor
+     - A parameter builds the copy in the APB instance only.
+     - Equiv in the sign-off of the release run.
