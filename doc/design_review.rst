@@ -628,7 +628,7 @@ and H-8 were fixed in the RTL before the release run.
      - moderate
      - While seeking, the luma and label streams claim on ``running``,
        valid and the marker, as the guide does.
-     - Bench case in the resets run (verification report, section 12).
+     - Seeking cases in the config run (verification report, section 12).
    * - H-3
      - A flush pass runs the guide's column count without guide input, so
        pixel (0, 0) of the next frame offered during the pass claimed its
@@ -638,7 +638,7 @@ and H-8 were fixed in the RTL before the release run.
      - The guide's claim also counts column 0 while a flush pass runs. The
        marker check keeps its own test, and no guide pixel enters during a
        flush pass.
-     - Bench case in the flush run (verification report, section 12).
+     - Flush-pass case in the config run (verification report, section 12).
    * - H-4
      - The interface description said that an APB reset alone sends no
        command, while a CONTROL write that would complete at the first
