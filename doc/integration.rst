@@ -16,21 +16,20 @@ ports, registers and their rules are given in the Sechelt-OMR interface
 description, and its structure and budgets in the Sechelt-OMR block
 specification.
 
-The figures in these notes come from run r22, the routed build of release
-1.2 that the views of section 9 were written from, unless a row names
-another run. Run r22 is signed off: ``make signoff`` on a clean checkout of
-commit ``6fc2c7e`` ends in ``SIGNOFF PASS omr: 29 passed``, and the
-release run on its database passes too. The checks frozen, antenna,
-rebuilt, levels and faults do not apply to the block. After sign-off
-extraction, the worst slack over both modes and all corners is +28.4 ps
-for setup (func SS) and +11.5 ps for hold (FF, in both modes). Every one of
-the project's own checks passes.
+The figures in these notes come from run r26, the routed build of release
+1.4 that the views of section 9 were written from, unless a row names
+another run. Run r26 is signed off: ``make signoff`` on a clean checkout
+ends in ``SIGNOFF PASS omr: 28 passed`` with every one of the project's own
+checks passing (README, section 6). The checks frozen, antenna, rebuilt,
+levels and faults do not apply to the block. After sign-off extraction, the
+worst slack over both modes and all corners is +14.3 ps for setup (func SS)
+and +5.0 ps for hold (shift FF).
 
-Release 1.3 adds OCCLUSION_OFF to that layout in the metal layers alone
-(section 10.3). Its final database is run r23b, signed off with ``SIGNOFF
-PASS omr_eco: 29 passed``, and the views of section 9 are now written from
-it. Pins, outline, placement and cells are release 1.2's, so the tables of
-sections 2 to 8 stand. Section 10.3 lists the figures that moved.
+Release 1.4 is a new layout of the RTL, with OCCLUSION_OFF and the fixes of
+section 10.3. The outline, floorplan, macro places, pin edges and layers,
+and supply grid are those of release 1.2, while the placement, the pin
+positions within each edge's group and the chains are new, so the chip must
+read this release's LEF and netlist.
 
 2. Outline, pins and macros
 ===========================
@@ -39,24 +38,22 @@ sections 2 to 8 stand. Section 10.3 lists the figures that moved.
 -----------
 
 The outline is derived in the Sechelt-OMR block specification, section 8.2.
-The values of run r22 are listed below. Runs r09 to r21 share one
-placement of the logic; run r19 added the spare cells to it, and run r22
-rebuilt it from the same settings. The cell
-counts include the macros and leave out the fill and decap cells.
+The values of run r26 are listed below. The cell counts include the
+macros and leave out the fill and decap cells.
 
 ========================  ==============================  ====================
 Item                      Value                           Source
 ========================  ==============================  ====================
 die                       163.08 x 163.08 um              set in the flow
 core                      1.08 to 162.00 um in x and y    set in the flow
-utilization               53.4% (54.7% routed)            placed, run r22
-placed cells              56,636 (52,890 without tap      placed, run r22
-                          cells), 665 of them spares
-cells after routing       59,643 (55,897 without tap      routed, run r22
-                          cells), 665 of them spares
+utilization               53.3% (54.5% routed)            placed, run r26
+placed cells              56,272 (52,526 without tap      placed, run r26
+                          cells), 646 of them spares
+cells after routing       59,162 (55,416 without tap      routed, run r26
+                          cells), 646 of them spares
 signal layers             M2 to M7                        set in the flow
-power grid                M1 and M2 rails to M9 straps    routed, run r22
-supply pins               VDD and VSS straps on M8, M9    abstract, run r22
+power grid                M1 and M2 rails to M9 straps    routed, run r26
+supply pins               VDD and VSS straps on M8, M9    abstract, run r26
 ========================  ==============================  ====================
 
 2.2 Pins
@@ -99,29 +96,29 @@ views (section 9.1).
 ----------
 
 ``clk`` enters at the south edge near the southwest corner (x = 24.78 um) and
-runs in a trunk of large buffers to a tap point at (86.2, 96.6) um, from which
+runs in a trunk of large buffers to a tap point at (86.6, 96.6) um, from which
 the tree fans out. ``clk`` and ``pclk`` are asynchronous to each other and
 need no phase relation.
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore balance the insertion
 delay below against the registers that talk to the block. The figures are
-those of ``scripts/clock_report.tcl`` on the routed database of run r22 in
+those of ``scripts/clock_report.tcl`` on the routed database of run r26 in
 the functional mode, with the flow's extraction.
 
 =====================================  ========  ========  ==========
 Item                                   SS        FF        Limit
 =====================================  ========  ========  ==========
-insertion delay, core flops            340.0 ps  234.4 ps  350 ps
-skew, core flops                       27.4 ps   27.3 ps   80 ps
-port registers from mean arrival       12.7 ps   14.2 ps   30 ps
+insertion delay, core flops            339.7 ps  236.2 ps  350 ps
+skew, core flops                       27.9 ps   27.1 ps   80 ps
+port registers from mean arrival       15.6 ps   17.5 ps   30 ps
 =====================================  ========  ========  ==========
 
 The Liberty models of section 9 carry the block's clock latency as minimum
 and maximum clock tree path arcs of ``clk`` and ``pclk``, without derates, so
 the chip must time them with propagated clocks. For the rising edge of
-``clk`` these arcs span 217.9 to 311.6 ps in the SS model and 150.7 to
-217.1 ps in the FF model of run r22.
+``clk`` these arcs span 219.7 to 311.3 ps in the SS model and 149.7 to
+218.8 ps in the FF model of run r26.
 
 3.2 Resets
 ----------
@@ -235,7 +232,7 @@ The chip's supply connects to the block's VDD and VSS pins, which are the M8
 and M9 straps of its grid (Sechelt-OMR block specification, section 8.7). In
 the database only the M9 straps are block terminals. The abstract LEF also
 makes the M8 straps pins, so that the chip can connect on either layer. The
-straps of run r22 are listed below.
+straps of run r26 are listed below.
 
 ===  =====  ======  ======  =======  =======================  ================
 Net  Layer  Straps  Width   Pitch    First strap              Extent
@@ -268,8 +265,8 @@ VSS   52.08, 100.08, 148.08   50, 100, 150
 ====  ======================  ======================
 
 The chip's bump map must provide at least these bumps, one of each rail over
-the window banks (x = 1.1 to 96.0 um, y = 1.1 to 85.1 um). With them, run r22
-reached a static drop of 0.97% on VDD (6.82 mV) and 1.41% on VSS (9.85 mV),
+the window banks (x = 1.1 to 96.0 um, y = 1.1 to 85.1 um). With them, run r26
+reached a static drop of 0.97% on VDD (6.81 mV) and 1.41% on VSS (9.85 mV),
 both at ``u_guide_line1`` on the west edge (x = 5.26 um). The limit is met.
 The analysis counts 28.0 mW of macro power: each window bank's view gives
 2.83 mW and 0.7 mW is added to it, and the three 128x64 macros are taken at
@@ -296,9 +293,10 @@ Port            Dir  Width  Use
 ``scan_out``    out  8      chain outputs, chain k ends at ``scan_out[k]``
 ==============  ===  =====  ================================================
 
-The 8 chains hold 769 or 770 flops each in run r22, and no spare flop is on a chain. The four reset
-synchronizer flops have an asynchronous reset and no scan twin, so they are
-on no chain. The data synchronizer flops (14 first stages and their second
+The 8 chains hold 770 or 771 flops each in run r26, and no spare flop is on
+a chain. The five reset synchronizer flops (two for ``rst_n``, two for
+``presetn`` and the first stage of the APB logic reset's chain) have an
+asynchronous reset or set and no scan twin, so they are on no chain. The data synchronizer flops (14 first stages and their second
 stages) are scan flops on the chains, and no chain ends on a first stage.
 Every chain ends on a ``clk`` flop (Sechelt-OMR block specification, section
 8.6).
@@ -321,7 +319,7 @@ cover test mode (section 9.2).
 
 ``make views`` writes the views below from a final database into one folder,
 each in its own tool session. They are rebuilt from the repository and never
-committed. The folder of run r22 was written from the signed-off database
+committed. The folder of run r26 was written from the signed-off database
 ``build/omr/results/asap7/omr/base/6_final.odb``.
 
 ================  ===========================================  =============
@@ -349,19 +347,19 @@ M8 and M9 only, between the supply pins. The block's timing does not include
 coupling to such wires. The abstract also covers the threshold-voltage
 implant layers, which the cells' own views obstruct.
 
-The GDS note of run r22 lists ``fakeram_256x128`` (4 placed),
+The GDS note of run r26 lists ``fakeram_256x128`` (4 placed),
 ``fakeregfile_128x64`` (2) and ``fakeram7_128x64`` (1). The kit has no GDS of
 any of them, and the flow writes them as empty cells.
 
 The physical-only cells are the platform's fill cells (``FILLER*``,
-``DECAP*``) and its tap cell ``TAPCELL_ASAP7_75t_L``. In run r22 they are
-86,190 of the 142,087 instances. ``omr.v`` leaves them out and is the same
+``DECAP*``) and its tap cell ``TAPCELL_ASAP7_75t_L``. In run r26 they are
+86,580 of the 141,996 instances. ``omr.v`` leaves them out and is the same
 netlist as the flow's ``6_final.v``.
 
 The platform has one extraction rules file, ``rcx_patterns.rules``, with a
 single process model (index 0) and no corner variants. One extraction
 therefore serves both corners, and ``omr.spef`` is made in its own session
-with it. On run r22 it is identical to the flow's ``6_final.spef`` apart
+with it. On run r26 it is identical to the flow's ``6_final.spef`` apart
 from the date line.
 
 The SDC files are the sign-off constraints of ``constraints/`` as OpenSTA
@@ -385,14 +383,13 @@ uncertainty, so the chip applies its own. Their limits are listed below.
 
 * The clock-to-output arcs are the late ones only. Hold at the chip on paths
   from the block's outputs is therefore optimistic. On the outputs of the
-  read-back check of run r22, the block's own early arrival lay up to
-  127.7 ps (SS) and 71.9 ps (FF) before the model's (the readies and
-  ``mask_valid``). The chip must time hold from these outputs on the netlist
-  with ``omr.spef``, or add that margin.
+  read-back check of run r26, the block's own early arrival lay up to
+  97.0 ps (SS) and 50.4 ps (FF) before the model's. The chip must time hold
+  from these outputs on the netlist with ``omr.spef``, or add that margin.
 * The output tables leave out the resistance of the block's wire to the pin
-  under the chip's load. At 5 fF the model of run r22 was up to 3.5 ps (SS)
-  and 4.5 ps (FF) early on the setup side, on ``label_ready``, and the error
-  grows with the load.
+  under the chip's load. At 5 fF the model of run r26 was within 2.8 ps (SS)
+  and 2.7 ps (FF) of the block's own paths on every compared arc, and the
+  error grows with the load.
 * Test mode is not modelled. ``test_mode`` and ``scan_en`` have no arcs,
   because the functional constraints hold them at 0.
 * Inputs that the block does not use (``apb_addr[1:0]``,
@@ -407,10 +404,10 @@ uncertainty, so the chip applies its own. Their limits are listed below.
 
 ``make check-views``, the last step of ``make views``, reads every view back
 with a tool and fails on any miss. The checks and their results on the views
-of run r22 are listed below. Every check passed.
+of run r26 are listed below. Every check passed.
 
 ==========  ==================  ==========================================  ===========================
-View        Read with           Compared                                    Run r22
+View        Read with           Compared                                    Run r26
 ==========  ==================  ==========================================  ===========================
 omr.lef     OpenROAD            pin names, directions, layers and shapes    pass, 346 pins
             ``read_lef``        against the database's terminals, size
@@ -419,16 +416,16 @@ omr.lef     OpenROAD            pin names, directions, layers and shapes    pass
 omr.gds     KLayout             top cell and outline against the LEF size,  pass, 450 pin shapes
                                 every LEF pin shape on its pin layer with
                                 its name and label, M8 pins drawn on M8
-omr_phys.v  OpenROAD with the   every master resolved, instance and         pass, 142,087 instances,
+omr_phys.v  OpenROAD with the   every master resolved, instance and         pass, 141,996 instances,
             kit's LEF           physical-only counts against the            no open supply pin
                                 database, no open supply pin
-omr.v       OpenSTA with the    link, every instance with a Liberty cell,   pass, 55,897 instances
+omr.v       OpenSTA with the    link, every instance with a Liberty cell,   pass, 55,416 instances
             cell Liberty of     count equal to the database's less the
             each corner         physical-only cells
-omr.spef    OpenSTA             every driver with loads annotated           pass, 1,060 unannotated
+omr.spef    OpenSTA             every driver with loads annotated           pass, 1,052 unannotated
                                                                             drivers, none with loads
 omr_*.lib   OpenSTA             model slacks of 18 ports (luma, guide,      pass, largest difference
-                                label, mask, ready and APB) against the     3.52 ps SS, 4.50 ps FF
+                                label, mask, ready and APB) against the     2.83 ps SS, 2.69 ps FF
                                 block's own paths on ``omr.v`` with
                                 ``omr.spef`` at the same corner, setup and
                                 hold of inputs and setup of outputs, rise
@@ -438,9 +435,9 @@ omr_*.sdc   OpenSTA             read on ``omr.v`` without a warning, clock  pass
                                                                             ``clk`` 5000 ps (shift)
 ==========  ==================  ==========================================  ===========================
 
-The unannotated drivers have no loads: 465 of them, as many as in run
-r17, are outputs of the logic, and 595 are the open outputs of the spare
-cells (665 spares less their 70 tie cells, whose outputs have loads).
+The unannotated drivers have no loads: 578 are the open outputs of the
+spare cells (646 spares less their 68 tie cells, whose outputs have loads),
+and the other 474 are outputs of the logic.
 
 Both sides of the Liberty comparison use the same clocks, propagated, with
 zero port delays, a 5 fF load and neither derates nor uncertainty. Output
@@ -460,7 +457,7 @@ library has, a SPEF without the parasitics of one loaded net, a functional
 SDC with a port delay on a port the block lacks, and a GDS with the
 ``mask_valid`` pin moved 1 um. On the views of run r06 every case failed with
 its own message and the unmodified copy passed. The script was not run on
-the views of run r17 or run r22.
+the views of runs r17, r22 or r26.
 
 9.4 Sliced registers
 --------------------
@@ -479,7 +476,7 @@ each vacated slot. ``make check-slices`` failed on that copy with 5 of 1,542
 registers off their slots. ``make place-slices`` put all 1,542 back into
 their stored slots, moved the five logic cells by at most 0.3 um, found no
 placement violation, and the slice check then passed. The test was not run
-on run r17 or run r22, whose routed databases pass the slice check with
+on runs r17, r22 or r26, whose routed databases pass the slice check with
 all 1,542 registers on their slots.
 
 10. Spare cells
@@ -488,7 +485,7 @@ all 1,542 registers on their slots.
 10.1 Clusters
 -------------
 
-The block holds 35 clusters of 19 spare cells, 665 cells in all, for a
+The block holds 34 clusters of 19 spare cells, 646 cells in all, for a
 functional fix made in the metal layers alone. The rules that place and size
 them are given in the Sechelt-OMR block specification, section 8.8. Each
 cluster lies in the free sites nearest the centroid of the registers of one
@@ -498,21 +495,21 @@ cells of one cluster are listed below. All are of the LVT flavour.
 ============  =====  ======  ==========================================
 Cell          Count  Total   Inputs tied to
 ============  =====  ======  ==========================================
-NAND2x1       2      70      TIEHI
-NOR2x1        2      70      TIELO
-AOI21x1       1      35      TIEHI
-OAI21x1       1      35      TIELO
-AOI22x1       1      35      TIEHI
-OAI22x1       1      35      TIELO
-XOR2x1        1      35      TIELO
-XNOR2x1       1      35      TIEHI
-INVx1         2      70      TIELO
-INVx3         1      35      TIELO
-BUFx2         1      35      TIELO
-BUFx4         1      35      TIELO
-DFFHQNx1      2      70      TIELO, data and clock
-TIELOx1       1      35      (drives the cluster's low inputs)
-TIEHIx1       1      35      (drives the cluster's high inputs)
+NAND2x1       2      68      TIEHI
+NOR2x1        2      68      TIELO
+AOI21x1       1      34      TIEHI
+OAI21x1       1      34      TIELO
+AOI22x1       1      34      TIEHI
+OAI22x1       1      34      TIELO
+XOR2x1        1      34      TIELO
+XNOR2x1       1      34      TIEHI
+INVx1         2      68      TIELO
+INVx3         1      34      TIELO
+BUFx2         1      34      TIELO
+BUFx4         1      34      TIELO
+DFFHQNx1      2      68      TIELO, data and clock
+TIELOx1       1      34      (drives the cluster's low inputs)
+TIEHIx1       1      34      (drives the cluster's high inputs)
 ============  =====  ======  ==========================================
 
 A spare is named ``spare_xCyR_TYPE_N`` after the column C and row R of its
@@ -550,30 +547,29 @@ a constant goes to a tie cell of the cluster, and each cluster offers both
 constants. The change then takes the block's whole sign-off like any
 release.
 
-10.3 Release 1.3
+10.3 Release 1.4
 ----------------
 
-Release 1.3 adds OCCLUSION_OFF, bit 8 of MATCH_GAIN, to release 1.2's layout
-in this way (Sechelt-OMR interface description, section 3.1, and
-Sechelt-OMR metal-only changes, section 1). The script
-``eco/occlusion_off/eco.tcl`` finds its registers, clock leaves and spares
-by query and took 46 spares in ten clusters, 12 of them flops. The spares
-that it used are listed in ``build/omr/reports/asap7/omr/occlusion_off/used_spares.txt``
-and in run record r23, section 2. For integration, the following changed:
+Release 1.4 is a new layout, so all 646 spares are free. Release 1.3 made
+OCCLUSION_OFF in this way on release 1.2's layout with 46 spares
+(``eco/occlusion_off/eco.tcl``, at commit ``7230955``); release 1.4 has the
+field in its RTL. For integration, the following changed from release 1.3:
 
-* The register map gains OCCLUSION_OFF, reset 0. With it clear the block is
-  release 1.2, so software that never sets it sees no change.
-* The views are written from the change's final database
-  (``build/omr/results/asap7/omr/occlusion_off/6_final.odb``, the default of
-  ``make views``). Pins, outline, placement and cells are those of release
-  1.2, so the LEF abstract is the same. The netlist gains the connections of
-  the 46 spares, the GDS and SPEF gain their wires, and the Liberty models
-  and the SPEF change only by the new wiring.
-* The worst hold inside the block is +4.9 ps at FF (run r23b), on a new
-  path between two of the spare flops, against +11.5 ps in release 1.2.
-  Setup is +29.0 ps, and the clock figures move by at most 0.4 ps.
-* 549 spares stay free for a later change. Ten clusters gave cells to
-  this change (run record r23, section 2), and the others are whole.
+* The register map is that of release 1.3. A frame's configuration is
+  chosen in the first cycle in which its first item is offered while its
+  slot is free, whether or not the item is taken then, so a source that
+  withdraws a first item and offers it again after a COMMIT gets the new
+  set (Sechelt-OMR interface description, section 4.2).
+* The APB registers and the command handshake take the APB reset at the
+  first ``pclk`` edge after ``presetn`` falls, and a CONTROL write that
+  would complete at that edge takes effect whole without ``apb_ready`` at
+  the port (interface description, sections 5.4 and 6). After an APB
+  reset that may have cut a COMMIT short, software writes the set and
+  COMMIT again.
+* The views are written from run r26's final database. The LEF keeps the
+  outline, pin edges, layers and supply pins, but the pin positions within
+  each edge's group differ (section 2.2), and the netlist, SPEF, Liberty
+  models and chains are new.
 
 11. Commands
 ============
@@ -591,9 +587,9 @@ The views are written and checked from the repository root as follows::
 from ``6_final.gds`` next to it. ``VIEWS_OUT`` defaults to
 ``build/omr/views`` and must lie outside the database's folder, which is
 never written. The logs of the view sessions go to ``work/`` and those of the
-checks to ``check/`` in the views folder. On run r22 with ``NUM_CORES=6``,
-``make views`` took about 4 minutes, the checks included (about 7 minutes
-with ``NUM_CORES=2`` on run r12).
+checks to ``check/`` in the views folder. On run r26 with ``NUM_CORES=4``,
+beside other runs, ``make views`` took about 7 minutes, the checks
+included.
 
 11.2 Placement and tables
 -------------------------
@@ -611,43 +607,39 @@ these notes include.
 12. Open items
 ==============
 
-Run r22 is signed off with the verdict PASS (section 1). Hold and the static
+Run r26 is signed off with the verdict PASS (section 1). Hold and the static
 IR drop are met (sections 1 and 7.2), every chain ends on a ``clk`` flop and
 no spare flop is on a chain (section 8), and the clock report passes in both
 modes, the APB domain's clock in the shift mode included (clock gates within
-20.1 ps of the free flops at SS and 12.7 ps at FF). The items below remain
-open on run r22 and bear on integration.
+19.6 ps of the free flops at SS and 11.5 ps at FF). The items below remain
+open on run r26 and bear on integration.
 
 ==============================  ==================================  ==============================
-Item                            Figure, run r22                     Effect on integration
+Item                            Figure, run r26                     Effect on integration
 ==============================  ==================================  ==============================
-shift-mode insertion delay      348.1 ps at SS over every flop on   none at the chip's functional
+hold and setup margin           +5.0 ps hold (shift FF) and         none while the chip times the
+                                +14.3 ps setup (func SS), against   block with its views or flat;
+                                +11.5 and +28.4 ps in release 1.2   less room for a later ECO
+shift-mode insertion delay      348.9 ps at SS over every flop on   none at the chip's functional
                                 ``clk``, against 350 ps; the        timing; the test clock's
-                                latest flops are the APB domain's   insertion at SS is 8 ps above
+                                latest flops are the APB domain's   insertion at SS is 9 ps above
                                                                     the functional one
 128x64 macro power              the three 128x64 macros are         the drop of section 7.2 is
                                 analysed at their views' 13.9 mW,   that of the higher figure,
                                 above the 1.2 mW each that the      which the grid meets
                                 requirements assume
-functional clock against        insertion 340.0 ps SS and 234.4     the chip balances against the
-release 1.1                     ps FF, 2.9 and 2.3 ps longer than   figures of section 3.1, not
-                                in release 1.1; skew 27.4 and       those of release 1.1
-                                27.3 ps, 0.8 and 1.6 ps larger
+functional clock against        insertion 339.7 ps SS and 236.2     the chip balances against the
+release 1.1                     ps FF, 2.6 and 4.1 ps longer than   figures of section 3.1, not
+                                in release 1.1; skew 27.9 and       those of release 1.1
+                                27.1 ps, 1.3 and 1.4 ps larger
 model output hold               late clock-to-output arcs only,     hold from the outputs is
-                                up to 127.7 ps optimistic (SS)      timed flat or with margin
-model output setup under load   up to 4.5 ps optimistic at 5 fF     larger chip loads need a
-                                (FF, ``label_ready``), 0.5 ps       flat check of the outputs
-                                inside the check's tolerance
+                                up to 97.0 ps optimistic (SS)       timed flat or with margin
+model output setup under load   within 2.8 ps of the block's paths  larger chip loads need a
+                                at 5 fF, against a tolerance of     flat check of the outputs
+                                5.0 ps
 spare cell reach                a cluster of 19 cells within 20 um  a change of more gates than a
                                 of each register; a second one is   cluster holds may use a
                                 not checked for                     further one, with longer wires
 SRAM views                      typical-only timing, no layout      the chip's memory views
                                                                     replace the macros
 ==============================  ==================================  ==============================
-
-Release 1.3 (run r23b) leaves these items as they are, with shift-mode
-insertion at 348.2 ps and the functional clock figures 0.4 ps longer or
-less. It adds one: the worst hold inside the block is +4.9 ps at FF, on the
-new path from the field's slot 0 flop to its copy 0 flop, against +11.5 ps
-in release 1.2. The timing models include it, and a change that costs hold
-there needs a spare buffer in that path, since no cell may be added.

@@ -4,7 +4,7 @@
    ===========================================================================
 
 .. Written by scripts/integration_tables.tcl (make integration-tables) from
-   the final database of run r22. Write it again from the release
+   the final database of run r26. Write it again from the release
    database rather than editing it.
 
 .. pins
@@ -12,36 +12,36 @@
 =====  ==========================  =====  ==================  ===============
 Side   Port                        Layer  Centres (um)        Pin x by y (um)
 =====  ==========================  =====  ==================  ===============
-west   ``luma_next_data[63:0]``    M6     y 50.06 to 83.34    0.069 x 0.032
+west   ``luma_next_data[63:0]``    M6     y 50.96 to 83.34    0.069 x 0.032
 west   ``luma_prev_data[63:0]``    M6     y 60.94 to 83.73    0.069 x 0.032
 west   ``luma_prev_valid``         M6     y 83.47             0.069 x 0.032
 west   ``luma_next_valid``         M6     y 83.60             0.069 x 0.032
 west   ``luma_prev_ready``         M6     y 83.86             0.069 x 0.032
 west   ``luma_next_ready``         M6     y 83.98             0.069 x 0.032
-west   ``guide_valid``             M6     y 92.30             0.069 x 0.032
-west   ``guide_data[31:0]``        M6     y 93.84 to 156.56   0.069 x 0.032
-west   ``guide_ready``             M6     y 102.67            0.069 x 0.032
-north  ``label_data[63:0]``        M5     x 58.67 to 67.79    0.024 x 0.084
-north  ``label_valid``             M5     x 67.88             0.024 x 0.084
+west   ``guide_valid``             M6     y 94.35             0.069 x 0.032
+west   ``guide_data[31:0]``        M6     y 96.78 to 156.56   0.069 x 0.032
+west   ``guide_ready``             M6     y 98.06             0.069 x 0.032
+north  ``label_data[63:0]``        M5     x 58.76 to 67.88    0.024 x 0.084
+north  ``label_valid``             M5     x 67.69             0.024 x 0.084
 north  ``label_ready``             M5     x 67.98             0.024 x 0.084
 east   ``mask_data[7:0]``          M6     y 73.49 to 74.38    0.069 x 0.032
 east   ``mask_valid``              M6     y 89.62             0.069 x 0.032
 south  ``clk``                     M5     x 24.78             0.072 x 0.288
-south  ``scan_in[7:0]``            M5     x 98.03 to 157.84   0.024 x 0.084
-south  ``scan_out[7:0]``           M5     x 98.12 to 160.81   0.024 x 0.084
-south  ``rst_n``                   M5     x 98.51             0.024 x 0.084
-south  ``pclk``                    M5     x 98.60             0.024 x 0.084
-south  ``apb_addr[11:0]``          M5     x 98.70 to 103.98   0.024 x 0.084
-south  ``apb_wdata[31:0]``         M5     x 98.80 to 110.41   0.024 x 0.084
-south  ``test_mode``               M5     x 98.99             0.024 x 0.084
-south  ``presetn``                 M5     x 99.08             0.024 x 0.084
-south  ``apb_sel``                 M5     x 99.76             0.024 x 0.084
+south  ``rst_n``                   M5     x 98.03             0.024 x 0.084
+south  ``scan_out[7:0]``           M5     x 98.12 to 160.14   0.024 x 0.084
+south  ``presetn``                 M5     x 98.51             0.024 x 0.084
+south  ``scan_in[7:0]``            M5     x 98.60 to 158.60   0.024 x 0.084
+south  ``test_mode``               M5     x 98.70             0.024 x 0.084
+south  ``pclk``                    M5     x 98.80             0.024 x 0.084
+south  ``apb_addr[11:0]``          M5     x 98.89 to 102.92   0.024 x 0.084
+south  ``scan_en``                 M5     x 98.99             0.024 x 0.084
+south  ``apb_wdata[31:0]``         M5     x 99.08 to 108.78   0.024 x 0.084
+south  ``apb_ready``               M5     x 99.76             0.024 x 0.084
 south  ``apb_enable``              M5     x 99.85             0.024 x 0.084
-south  ``scan_en``                 M5     x 99.95             0.024 x 0.084
-south  ``apb_ready``               M5     x 100.33            0.024 x 0.084
+south  ``apb_sel``                 M5     x 99.95             0.024 x 0.084
 south  ``apb_write``               M5     x 101.77            0.024 x 0.084
-south  ``apb_slverr``              M5     x 102.06            0.024 x 0.084
-south  ``apb_rdata[31:0]``         M5     x 106.09 to 150.06  0.024 x 0.084
+south  ``apb_rdata[31:0]``         M5     x 104.56 to 156.30  0.024 x 0.084
+south  ``apb_slverr``              M5     x 104.65            0.024 x 0.084
 =====  ==========================  =====  ==================  ===============
 
 .. macros

@@ -33,3 +33,4 @@ r23,442ce6c,3x3,final,55890,7507.2,54.7,28.4,0,11.5,0,0,r23_occlusion_off.rst,"c
 r23a,5297ce5,3x3,eco,55890,7507.2,54.7,29.2,0,5.6,,0,r23_occlusion_off.rst,"OCCLUSION_OFF on r23's final database, 46 spares: routed clean; sign-off FAIL in equiv and rtl (slot 1 renumbered by the widened set) and routing (trunk spacing on M5); 362 nets rerouted"
 r23b,d8bdf80,3x3,eco,55890,7507.2,54.7,29.0,0,4.9,,0,r23_occlusion_off.rst,"OCCLUSION_OFF again on r23's final database: SIGNOFF PASS omr_eco (29 checks, with --record) and every project check passes; 151 nets rerouted, no cell added moved resized or removed"
 r24,7230955,3x3,eco,55890,7507.2,54.7,29.0,0,4.9,,0,r23_occlusion_off.rst,"clean checkout of de11705, build folder empty, make final; checkout moved to 7230955 and make -k -j3 signoff: SIGNOFF PASS omr (29) and omr_eco (30), run_signoff and run_signoff_eco PASS; base and change databases equal to r23 and r23b; release run of release 1.3"
+r25,27566f8,3x3,global route,,,,0.2,0,10.0,0,,r26_first_item_apb_reset.rst,"first layout of rtl/ with OCCLUSION_OFF folded in, the slot request on offer and the APB logic reset on a pclk edge: global route clean (setup +0.2 ps and hold +10.0 ps over estimated wires, 93 hold buffers); stopped in detailed route when the review of the fixes found the reset copy's crossing fault (H-1) and two more claim cases (H-2, H-3)"
