@@ -263,10 +263,10 @@ $(BENCH_SRC)/.done: $(BENCH_PATCHES) $(wildcard $(BENCH_CASES)) scripts/bench_de
 SIGNOFF_JOBS ?= 6
 CI_OUT       ?= build/ci
 
-.PHONY: ci-targets ci-early
+.PHONY: ci-targets ci-early ci-reset-phase
 
 ci:
-	$(MAKE) --no-print-directory -k -j3 ci-function ci-flow
+	$(MAKE) --no-print-directory -k -j3 ci-function ci-flow ci-reset-phase
 	@echo "ci: PASS"
 
 ci-function: bench-src
@@ -274,6 +274,14 @@ ci-function: bench-src
 	signoff run signoff/omr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 	signoff run signoff/omr_released_bench.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/released_bench
 	scripts/run_fourstate.sh
+
+# The APB reset phase sweep on the synthesized netlist, with cell delays
+# from the slow corner and no wires (scripts/run_reset_phase.sh)
+ci-reset-phase: export SKIP_REPORT_METRICS = 1
+ci-reset-phase: $(STAMPS)/synth.done bench-src
+	mkdir -p $(CI_OUT)/reset_phase
+	OMR_NETLIST=$(RESULTS)/1_2_yosys.v OMR_SDF=$(CI_OUT)/reset_phase/omr.sdf sta -no_init -exit scripts/write_sdf.tcl
+	scripts/run_reset_phase.sh $(RESULTS)/1_2_yosys.v $(CI_OUT)/reset_phase/omr.sdf $(CI_OUT)/reset_phase $(SIGNOFF_JOBS)
 
 # The stage reports of ORFS (report_metrics) are skipped in CI, because no
 # CI check reads them and they hold the flow back by several minutes. The

@@ -50,6 +50,15 @@ power_sources() {
     cmp signoff/omr_power.toml "$out/omr_power.toml"
 }
 
+# The APB reset phase sweep on the final netlist, with the slow corner's SDF
+# from the flow's extraction
+reset_phase() {
+  mkdir -p "$out/reset_phase" &&
+    OMR_NETLIST="$results/6_final.v" OMR_SPEF="$results/6_final.spef" OMR_SDF="$out/reset_phase/omr.sdf" \
+      sta -no_init -exit scripts/write_sdf.tcl &&
+    scripts/run_reset_phase.sh "$results/6_final.v" "$out/reset_phase/omr.sdf" "$out/reset_phase" "$jobs"
+}
+
 for file in "$results/6_final.odb" "$results/6_final.gds" "$results/6_final.v" "$results/1_2_yosys.v" \
             build/bench/src/design.json; do
   [ -f "$file" ] || { echo "run_signoff: FAIL, $file is missing (make final bench-src)"; exit 1; }
@@ -68,8 +77,10 @@ step clock_shift_slow clock_report shift slow
 step clock_shift_fast clock_report shift fast
 step hold_buffers    env OMR_DB="$results/6_final.odb" openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl
 step fourstate       scripts/run_fourstate.sh
+step reset_phase     reset_phase
 
 grep -h "^SIGNOFF" "$out/logs/signoff.log" "$out/logs/released_bench.log"
+grep -h "^run_reset_phase: [0-9]* passed" "$out/logs/reset_phase.log"
 if [ ${#failed[@]} -gt 0 ]; then
   echo "run_signoff: FAIL (${failed[*]})"
   exit 1

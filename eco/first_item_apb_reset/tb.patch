@@ -1,6 +1,29 @@
 --- a/tb/omr_tb.sv
-+++ d/tb/omr_tb.sv
-@@ -72,6 +72,17 @@
++++ e/tb/omr_tb.sv
+@@ -36,9 +36,10 @@
+   localparam int RUNNING      = 3;
+   localparam int CORE_RESET   = 8;
+ 
+-  localparam logic [11:0] CONFIG_ADDRESS [7] = '{12'h008, 12'h00C, 12'h010, 12'h020, 12'h024, 12'h028, 12'h02C};
+-  localparam logic [31:0] CONFIG_RESET   [7] = '{32'd270, 32'd32, 32'd16, 32'h10FF_0010, 32'h089F_0070,
+-                                                 32'h045F_00F0, 32'h011F_01F0};
++  // Constants rather than parameters, because Icarus takes no array parameter
++  const logic [11:0] CONFIG_ADDRESS [7] = '{12'h008, 12'h00C, 12'h010, 12'h020, 12'h024, 12'h028, 12'h02C};
++  const logic [31:0] CONFIG_RESET   [7] = '{32'd270, 32'd32, 32'd16, 32'h10FF_0010, 32'h089F_0070,
++                                            32'h045F_00F0, 32'h011F_01F0};
+ 
+   // apb_ready rises at the second edge of the access phase, so the bench
+   // sees the transfer complete at the third
+@@ -60,7 +61,7 @@
+   // started, so that the FLUSH and the first guide pixel of the next frame
+   // land within a cycle of each other. Later races, where a case has more
+   // frames, move to either side.
+-  localparam int RACE_OFFSETS [4] = '{42, 43, 36, 50};
++  const int RACE_OFFSETS [4] = '{42, 43, 36, 50};
+ 
+   // Frames of the least height at the end of the heights run
+   localparam int SHORT_FRAMES = 6;
+@@ -72,6 +73,17 @@
    localparam int RACE_READS  = 6;
    localparam int RACE_CHECKS = 4;
  
@@ -18,18 +41,27 @@
    // COMMIT races in the config run: latest release of a race frame's first
    // item, in clk edges after the pclk edge that begins the COMMIT write, and
    // the frame pairs of the case. A window of 128 takes 7 bisection steps,
-@@ -79,8 +90,8 @@
+@@ -79,8 +91,17 @@
    localparam int COMMIT_WINDOW = 128;
    localparam int COMMIT_PAIRS  = 13;
  
 -  // The bench runs from the project root, and the ECO copy holds its cases
 -  localparam string CASES_FOLDER = "build/eco/occlusion_off/src/tests/cases";
++  // APB reset phase run. After a core reset the RELOAD launches at the third
++  // pclk edge after rst_n rises, two for the synchronizers and one for the
++  // launch, and a COMMIT at the second edge after its access phase begins.
++  localparam real PCLK_NS       = 10.0;
++  localparam int  RELOAD_EDGE   = 3;
++  localparam int  COMMIT_EDGE   = 2;
++  localparam int  SETTLE_READS  = 6;
++  localparam int  HANG_EDGES    = 100;
++
 +  // The bench runs from the project root, and the patched copy holds its cases
 +  localparam string CASES_FOLDER = "build/bench/src/tests/cases";
  
    // ==========================================================================
    // Design under test
-@@ -177,6 +188,7 @@
+@@ -177,6 +198,7 @@
    int          gap_style;
    bit          late_labels;
    int          late_limit;
@@ -37,7 +69,61 @@
  
    bit ports_open;
    bit mask_armed;
-@@ -661,6 +673,7 @@
+@@ -187,6 +209,7 @@
+   int apb_last_edges;
+   real apb_last_ns;
+ 
++  int earlier    [4];   // stream positions before the transfers of this edge
+   int guide_time [GUIDE_SIZE];
+   int guide_gap  [GUIDE_SIZE];
+   int guide_idle;
+@@ -207,6 +230,14 @@
+   int last_progress;
+   int cycle_limit;
+ 
++  string reset_scenario;
++  int    reset_phase_ps;
++  int    phase_step_ps;
++  int    phase_count;
++  bit    calibrate;
++  int    launch_edge;
++  real   launch_ns;   // the edge that launches the command, for the netlist probe
++
+   int race_other [MAX_FRAMES];   // the set that a race frame may take instead of its own
+   int race_taken [MAX_FRAMES];
+   int cover_checked;
+@@ -516,7 +547,7 @@
+     if (wanted > late_limit) late_limit = wanted;
+   endtask
+ 
+-  task automatic guide_transfer(int index, int earlier [4]);
++  task automatic guide_transfer(int index);
+     int f = frame_of(GUIDE, index);
+     int local_index = index - base[GUIDE][f];
+     int line = local_index / 128;
+@@ -633,11 +664,10 @@
+   endfunction
+ 
+   always @(posedge clk) begin
+-    int earlier [4];
+     bit offering;
+ 
+     cycle = cycle + 1;
+-    earlier = position;
++    foreach (position[s]) earlier[s] = position[s];
+     if (!offer_valid[GUIDE]) guide_idle++;
+ 
+     if (late_labels && ports_open && offer_valid[GUIDE] && !port_ready[GUIDE])
+@@ -650,7 +680,7 @@
+         if (!ports_open)
+           fail($sformatf("%s transferred an item while no START is in force", stream_name(s)));
+         last_progress = cycle;
+-        if (s == GUIDE) guide_transfer(position[s], earlier);
++        if (s == GUIDE) guide_transfer(position[s]);
+         if (position[s] >= base[s][0] && frame_of(s, position[s]) < frames &&
+             position[s] == base[s][frame_of(s, position[s])])
+           first_transfer[s][frame_of(s, position[s])] = cycle;
+@@ -661,6 +691,7 @@
          idle[s]--;
        if (!offering && idle[s] == 0 && position[s] < offer_limit(s))
          offering = 1'b1;
@@ -45,7 +131,7 @@
        offer_valid[s] <= offering;
        offer_data[s]  <= item(s, position[s]);
      end
-@@ -1069,6 +1082,8 @@
+@@ -1069,6 +1100,8 @@
      expect_status(SWITCHED, 1'b1, "after frame 4 has launched masks with configuration D");
  
      commit_races();
@@ -54,7 +140,7 @@
    endtask
  
    // ==========================================================================
-@@ -1200,6 +1215,298 @@
+@@ -1200,6 +1233,300 @@
               opened_early, opened_late);
    endtask
  
@@ -101,6 +187,7 @@
 +    int    offered;
 +    string how  = withdraw ? "withdrawn" : "kept offered";
 +    string when = b_early ? "before" : "after";
++    string since;
 +
 +    // Set A, then frame F-1 in full on luma and labels
 +    commit_config(a);
@@ -134,9 +221,10 @@
 +    withdrawn[opener] = 1'b0;
 +    offered = withdraw ? cycle + 1 : last_launch[f - 2];
 +    wait (position[opener] > base[opener][f]);
++    since = $sformatf("the last launch of frame %0d", f - 2);
++    if (withdraw) since = "it was offered again";
 +    $display("omr_tb: frame %0d opened by %s, first item %s, set %0d committed %s the slot freed, taken %0d edges after %s",
-+             f, stream_name(opener), how, b, when, first_transfer[opener][f] - offered,
-+             withdraw ? "it was offered again" : $sformatf("the last launch of frame %0d", f - 2));
++             f, stream_name(opener), how, b, when, first_transfer[opener][f] - offered, since);
 +    hold_all(f + 1);
 +    wait_sources(f + 1);
 +  endtask
@@ -353,7 +441,180 @@
    task automatic run_resets();
      int first;
      int last;
-@@ -1739,6 +2046,7 @@
+@@ -1717,6 +2044,172 @@
+   endtask
+ 
+   // ==========================================================================
++  // APB reset phase
++  // ==========================================================================
++
++  task automatic reset_phase_case();
++    string reset = "no APB reset";
++    frames           = 0;
++    segments         = 1;
++    config_count     = 1;
++    segment_first[0] = 0;
++    mask_base[0]     = 0;
++    if (!calibrate)
++      reset = $sformatf("presetn %0d ps before it, %0d phases %0d ps apart", reset_phase_ps, phase_count,
++                        phase_step_ps);
++    $display("omr_tb: test reset_phase, scenario %s, launch at pclk edge %0d, %s", reset_scenario, launch_edge, reset);
++  endtask
++
++  task automatic control_write_bounded(input logic [31:0] bits, output bit done);
++    int edges = 0;
++
++    @(posedge pclk);
++    #1;
++    apb_sel    = 1'b1;
++    apb_enable = 1'b0;
++    apb_write  = 1'b1;
++    apb_addr   = CONTROL;
++    apb_wdata  = bits;
++    @(posedge pclk);
++    #1;
++    apb_enable = 1'b1;
++    do begin
++      @(posedge pclk);
++      edges++;
++    end while (!apb_ready && edges < HANG_EDGES);
++    done           = apb_ready;
++    apb_last_edges = edges;
++    #1;
++    if (done) begin
++      apb_sel    = 1'b0;
++      apb_enable = 1'b0;
++    end
++  endtask
++
++  task automatic apb_reset_held();
++    presetn    = 1'b0;
++    apb_sel    = 1'b0;
++    apb_enable = 1'b0;
++    repeat (4) @(posedge pclk);
++    #3;
++    presetn             = 1'b1;
++    registers_hold      = -1;
++    match_gain_register = CONFIG_RESET[2];
++  endtask
++
++  task automatic settle_status(output logic [31:0] status, output int reads);
++    bit settled = 1'b0;
++    reads = 0;
++    while (reads < SETTLE_READS && !settled) begin
++      read_status(status);
++      reads++;
++      settled = !status[BUSY] && !status[CORE_RESET];
++    end
++  endtask
++
++  // presetn falls phase_ps before the pclk edge that launches a command and
++  // stays low for 4 pclk cycles. The launch must be sent whole or not at all,
++  // and then the RELOAD arrives and CONTROL writes complete. A phase that
++  // hangs is reported and the run goes on, so that one run sweeps many.
++  task automatic reset_phase_once(input int phase_ps, output bit passed);
++    logic [31:0] status;
++    logic [31:0] status_after;
++    int          reads;
++    int          reads_after;
++    bit          done;
++    string       where;
++
++    if (phase_ps <= -5000 || phase_ps >= 5000)
++      fail($sformatf("reset_phase takes a phase within half a pclk cycle, not %0d ps", phase_ps));
++    where = $sformatf("with presetn %0d ps before the %s launch", phase_ps, reset_scenario);
++    if (calibrate) where = $sformatf("with no APB reset at the %s launch", reset_scenario);
++    $display("omr_tb: reset_phase phase %0d ps", phase_ps);
++    launch_ns     = 0.0;
++    last_progress = cycle;
++
++    // START, streams held
++    ports_open = 1'b1;
++    command(START);
++    repeat (4) @(posedge pclk);
++    expect_status(RUNNING, 1'b1, "after START");
++
++    // RELOAD after a core reset of 10 clk cycles, or COMMIT of OCCLUSION_OFF.
++    // The reset is driven here, because core_reset_assert looks at the ports
++    // 1 ps after rst_n falls, sooner than a netlist with delays answers.
++    if (reset_scenario == "reload") begin
++      @(posedge pclk);
++      @(posedge clk);
++      #(0.4 * period_ns);
++      rst_n      = 1'b0;
++      ports_open = 1'b0;
++      repeat (9) @(posedge clk);
++      core_reset_release();
++    end else begin
++      write_register(MATCH_GAIN, CONFIG_RESET[2] | (32'h1 << OCCLUSION_OFF));
++      @(posedge pclk);
++      #1;
++      apb_sel    = 1'b1;
++      apb_enable = 1'b0;
++      apb_write  = 1'b1;
++      apb_addr   = CONTROL;
++      apb_wdata  = COMMIT;
++      @(posedge pclk);
++      #1;
++      apb_enable = 1'b1;
++    end
++    repeat (launch_edge - 1) @(posedge pclk);
++    launch_ns = $realtime + PCLK_NS;
++
++    if (calibrate) begin
++      if (reset_scenario == "control") begin
++        do @(posedge pclk); while (!apb_ready);
++        #1;
++        apb_sel    = 1'b0;
++        apb_enable = 1'b0;
++      end
++    end else begin
++      #(PCLK_NS - phase_ps / 1000.0);
++      apb_reset_held();
++    end
++
++    // STATUS clear within the bound, then a COMMIT that completes
++    settle_status(status, reads);
++    control_write_bounded(COMMIT, done);
++    passed = 1'b0;
++    if (!done) begin
++      apb_reset_held();
++      settle_status(status_after, reads_after);
++      $display("omr_tb: reset_phase phase %0d ps failed %s: STATUS reads %08h after %0d reads, a COMMIT got no apb_ready in %0d pclk cycles, and after a second APB reset STATUS reads %08h after %0d reads",
++               phase_ps, where, status, reads, HANG_EDGES, status_after, reads_after);
++    end else if (status[BUSY] || status[CORE_RESET]) begin
++      $display("omr_tb: reset_phase phase %0d ps failed %s: STATUS reads %08h after %0d reads", phase_ps, where, status,
++               reads);
++    end else begin
++      poll_status(BUSY, 1'b0, "the COMMIT after the APB reset to cross");
++      expect_status(CORE_RESET, 1'b0, $sformatf("after the COMMIT %s", where));
++      $display("omr_tb: reset_phase phase %0d ps passed: STATUS clear after %0d reads, COMMIT complete in %0d edges",
++               phase_ps, reads, apb_last_edges);
++      passed = 1'b1;
++    end
++  endtask
++
++  // Each further phase starts from power-up, both resets together
++  task automatic run_reset_phase();
++    bit passed;
++    int failures = 0;
++
++    if (reset_scenario != "reload" && reset_scenario != "control")
++      fail({"reset_phase has no scenario ", reset_scenario});
++    for (int k = 0; k < phase_count; k++) begin
++      if (k > 0) power_up();
++      reset_phase_once(reset_phase_ps + k * phase_step_ps, passed);
++      if (!passed) failures++;
++    end
++    $display("omr_tb: reset_phase %0d of %0d phases failed", failures, phase_count);
++    if (failures > 0) fail($sformatf("%0d of %0d reset phases failed", failures, phase_count));
++  endtask
++
++  // ==========================================================================
+   // Main
+   // ==========================================================================
+ 
+@@ -1739,6 +2232,7 @@
        position[s]    = 0;
        limit[s]       = 0;
        idle[s]        = 0;
@@ -361,3 +622,44 @@
      end
  
      cycle                   = 0;
+@@ -1781,6 +2275,19 @@
+     void'($value$plusargs("period_ns=%f", period_ns));
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("seed=%d", seed));
++    reset_scenario = "reload";
++    reset_phase_ps = 50;
++    phase_step_ps  = 1;
++    phase_count    = 1;
++    launch_ns      = 0.0;
++    void'($value$plusargs("scenario=%s", reset_scenario));
++    void'($value$plusargs("phase_ps=%d", reset_phase_ps));
++    void'($value$plusargs("phase_step_ps=%d", phase_step_ps));
++    void'($value$plusargs("phase_count=%d", phase_count));
++    calibrate   = $test$plusargs("calibrate");
++    if (calibrate) phase_count = 1;
++    launch_edge = reset_scenario == "control" ? COMMIT_EDGE : RELOAD_EDGE;
++    void'($value$plusargs("launch_edge=%d", launch_edge));
+     for (int s = 0; s < 4; s++) rng[s] = 32'h9E37_79B9 * (seed + 1) + 32'h0001_0DCD * (s + 1);
+ 
+     // pclk rises at 2.35 ns + 10 ns k, off every clk edge at 1 ns
+@@ -1797,7 +2304,8 @@
+       end
+     join_none
+ 
+-    load_case();
++    if (test == "reset_phase") reset_phase_case();
++    else load_case();
+     cycle_limit = 60 * mask_base[frames] + 200000;
+     gap_style   = test == "stalls" ? GAPS_RANDOM :
+                   test == "config" ? GAPS_GUIDE :
+@@ -1805,7 +2313,9 @@
+     late_labels = test == "late_labels";
+ 
+     power_up();
+-    case (test)
++    // Icarus, which builds the reset phase run on netlists, mismatches string case items
++    if (test == "reset_phase") run_reset_phase();
++    else case (test)
+       "workload", "stalls", "heights", "vectors", "late_labels", "gaps", "markers":
+         run_segments();
+       "config":   run_config();
