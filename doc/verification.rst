@@ -739,3 +739,112 @@ The misses are these:
   loops of the resets run (E-8).
 - The checks on each case's shape in config and resets were loosened to fit
   the new cases, and ``MAX_LINES`` of the bench went from 512 to 1,024.
+
+12. Release 1.4: withdrawn first items and the APB reset edge
+==============================================================
+
+The locked testbench and cases stay as they are. Release 1.4's tests are a
+second patch, ``eco/first_item_apb_reset/tb.patch``, applied after release
+1.3's by ``make bench-src``. The bench allows twelve runs, so the cases
+below join the config run, which grows from 165,943 to 211,753 edges; all
+twelve runs together take about 5 s of simulation. A source flag holds a
+stream's valid low with its item kept in place, so that the same item can
+be offered again. The frames of the cases are copies of the config case's
+race frames, two block rows each, and the two sets differ only in
+OCCLUSION_OFF, so every cover or uncover mask shows which set a frame took.
+
+==========  ==================================================================
+Frames      Case and expected set
+==========  ==================================================================
+33, 35, 37  The first item of F is offered by label, luma_prev or luma_next
+            while F-2 holds the slot and withdrawn after 11 edges. Once the
+            last mask of F-2 has left, B is committed, and the item is
+            offered again: F takes B. The item must not be taken while F-2
+            holds the slot.
+39          As frame 33, with B committed before the slot frees: F takes B.
+41          Control: the first item stays offered through the slot's
+            release, and B is committed after it: F takes A.
+42, 43      After a core reset, luma_prev or label offers frame 0's marker
+            item before START and withdraws it as its ready rises. B is
+            committed, and the item is offered again: frame 0 takes A.
+44 to 46    Frame 44's last line is pending and a FLUSH runs its pass. Once
+            the pass's first mask has left, the guide offers pixel (0, 0) of
+            frame 45 for 20 edges and withdraws it. B is committed after
+            the pass: frame 45 takes A. Control: frame 46's pixel is offered
+            with no pass running, and A is committed after it: frame 46
+            keeps B.
+==========  ==================================================================
+
+After each seeking and flush case, STATUS.SWITCHED must read 0, since the
+frame uses the set from before the last COMMIT. On the RTL before each fix
+the config run fails at the first case of that fix: at frame 33 (mask 0x80
+under A where 0x40 was expected under B) on release 1.3's RTL, and at frame
+42 (0x7f under B, 0xbf expected) on the RTL with the withdrawal fix alone.
+Copies of the bench that ran one case at a time showed each withdrawn,
+seeking and flush case failing on its old RTL, the B-early and control
+cases passing on both, and each case failing on the current RTL once its
+expected set was swapped, so no case can pass by accident. The item taken
+again after a withdrawal is taken 5 edges after it is offered, which the
+bench prints and does not judge, since the interface description gives no
+bound.
+
+An RTL simulation gives every register the same value of the APB reset, so
+it cannot show a launch split by ``presetn``. The patch adds a test,
+``reset_phase``, that none of the twelve runs names and that
+``scripts/run_reset_phase.sh`` runs on a netlist with delays. After
+power-up and START it resets the core for 10 ``clk`` cycles, lets
+``presetn`` fall at a given phase before the ``pclk`` edge of the RELOAD
+launch (scenario ``reload``) or of a COMMIT's completing edge (scenario
+``control``), holds it low for 4 ``pclk`` cycles, and then requires STATUS
+to read BUSY 0 and CORE_RESET 0 within 6 reads, a later COMMIT to complete
+within 100 ``pclk`` cycles, and a second APB reset to recover as well. A
+probe module outside the bench watches the request toggle, the reload flag,
+the held command and the committed OCCLUSION_OFF in the netlist, and a
+phase also fails if the launch is split, some of them taking it and others
+not, even where nothing hangs. The script writes the slow corner's SDF with
+OpenSTA (``scripts/write_sdf.tcl``, from the flow's SPEF where given),
+makes copies of the netlist and SDF that Icarus can annotate
+(``scripts/netlist_sdf.py``: values in ns, plain instance names, the worst
+state of arcs with COND entries only, wire delays as buffers at the load
+pins, no timing checks, macros at zero delay), finds the launch edge by a
+calibration run, and sweeps ``presetn`` from 200 ps after to 300 ps before
+that edge in steps of 2 ps, 251 phases in each scenario. It fails on any
+annotation or build warning beyond the two that Icarus gives for every
+flop model, on a time-out and on an unparsed result.
+
+The sweeps are listed below.
+
+=============================  ========================  ===================
+Netlist                        SDF                       Phases failed
+=============================  ========================  ===================
+release 1.3's RTL, synthesized cell delays, no wires      55 of 502
+run r26, synthesized           cell delays, no wires     0 of 502
+run r26, final                 flow's SPEF               0 of 502
+=============================  ========================  ===================
+
+On release 1.3's RTL the reload scenario hangs for good where ``presetn``
+falls 30 to 8 ps after the port's edge (12 phases): from 30 to 14 ps the
+request toggle and the reload flag take the launch and the held command
+does not, and from 12 to 8 ps the reload flag alone takes it. STATUS then
+reads 0x101 after every read, the COMMIT gets no ``apb_ready``, and a second
+APB reset does not recover it. In the control scenario 43 phases split the
+COMMIT's launch, which then crosses with the old committed set or, from
+94 ps before the edge, is lost; nothing hangs there. The same script failed
+on each broken input tried (a missing tool or file, a compile error, a
+time-out, an unknown scenario). Icarus runs no timing check, so the
+metastability of the flops that sample ``presetn`` is not modelled, and one
+corner is swept.
+
+The misses are these:
+
+- The seeking case runs after a core reset only, on luma_prev and label,
+  not after power-up, and not on luma_next or the guide.
+- One flush-pass offer is made, after the pass's first mask; none in the
+  pass's first cycle, none that outlasts the pass, and no FLUSH that
+  arrives with the pixel already offered.
+- B arrives hundreds of edges from the slot release and the second offer,
+  so the edge at which a COMMIT stops reaching a frame is not probed here
+  (E-7 stands).
+- The bench takes the rise of ready as the sign that START has arrived.
+- Mutants and coverage are sign-off's on the whole bench (section 5), with
+  no draw of their own for the new cases.
