@@ -1,20 +1,20 @@
 name,figure,value
-omr,bench_cycles,17753
+omr,bench_cycles,17803
 omr,bench_mask_latency_cycles,15
 omr,bench_pixels_per_kcycle,994.5
-omr,cell_area_um2,7507.24
+omr,cell_area_um2,7470.41
 omr,core_area_um2,25895.2
 omr,die_area_um2,26595.1
-omr,excepted_endpoints,316
+omr,excepted_endpoints,320
 omr,exceptions,10
-omr,hold_slack_ns,0.011508
+omr,hold_slack_ns,0.005034
 omr,max_delays_ns,1
 omr,period_ns,1
-omr,power_mw,42.8165
-omr,setup_slack_ns,0.028387
-omr,synth_cells,53569
-omr,timed_endpoints,32365
-omr,wire_length_um,288377
+omr,power_mw,42.6698
+omr,setup_slack_ns,0.014284
+omr,synth_cells,53176
+omr,timed_endpoints,32417
+omr,wire_length_um,285275
 omr_eco,bench_cycles,17803
 omr_eco,bench_mask_latency_cycles,15
 omr_eco,bench_pixels_per_kcycle,994.5
