@@ -27,7 +27,11 @@ r26    ``8c5f981``  clean checkout, empty build folder, ``make final
                     NUM_CORES=10`` in 1 h 35 min; the checkout moved to
                     ``099dd88`` (test patch and documents only) and
                     ``scripts/run_signoff.sh --record``: SIGNOFF PASS (28
-                    checks) and every project check passes
+                    checks) and every project check passes; moved again to
+                    ``bff8ebb`` (the reset phase sweep and the recorded
+                    rows) and ``make signoff``: SIGNOFF PASS (29 checks),
+                    every project check and the sweep pass; the release run
+                    SIGNOFF PASS (29 checks, lock and record included)
 =====  ===========  ==========================================================
 
 2. Cause and fix
@@ -139,9 +143,9 @@ load pins, all 502 passed too::
    run_reset_phase: reload calibration: request_toggle 247 ps after pclk edge 3, launch at edge 3; pass launch whole (62 s)
    run_reset_phase: 502 passed, 0 failed, 14 vvp runs, 437 s in all
 
-The sweep was run after run r26's sign-off, at a later commit whose only
-change to the bench is the ``reset_phase`` test; the release's sign-off run
-includes it.
+The sweep was first run after run r26's sign-off of ``099dd88``, whose
+bench lacked the ``reset_phase`` test. ``make signoff`` at ``bff8ebb`` ran
+it again on the final netlist (502 passed, 353 s on ten threads).
 
 6. Not checked
 ==============
