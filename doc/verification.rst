@@ -814,13 +814,13 @@ flop model, on a time-out and on an unparsed result.
 
 The sweeps are listed below.
 
-=============================  ========================  ===================
-Netlist                        SDF                       Phases failed
-=============================  ========================  ===================
-release 1.3's RTL, synthesized cell delays, no wires      55 of 502
-run r26, synthesized           cell delays, no wires     0 of 502
-run r26, final                 flow's SPEF               0 of 502
-=============================  ========================  ===================
+=================================  =======================  =============
+Netlist                            SDF                      Phases failed
+=================================  =======================  =============
+release 1.3's RTL, synthesized     cell delays, no wires    55 of 502
+run r26, synthesized               cell delays, no wires    0 of 502
+run r26, final                     flow's SPEF              0 of 502
+=================================  =======================  =============
 
 On release 1.3's RTL the reload scenario hangs for good where ``presetn``
 falls 30 to 8 ps after the port's edge (12 phases): from 30 to 14 ps the

@@ -3,9 +3,9 @@
    r26_first_item_apb_reset.rst -- release 1.4, a new layout of the RTL
    ===========================================================================
 
-###########################################################
+############################################################
 Run record r26: withdrawn first items and the APB reset edge
-###########################################################
+############################################################
 
 1. Runs
 =======
