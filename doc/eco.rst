@@ -11,7 +11,9 @@ Sechelt-OMR metal-only changes
 ==============================
 
 Release 1.3 adds one configuration field, OCCLUSION_OFF, to the signed-off
-layout of release 1.2 in the metal layers alone. With it set in the
+layout of release 1.2 in the metal layers alone. The change runs at commit
+``7230955``; release 1.4 holds the field in its RTL and has a layout of its
+own. With it set in the
 configuration of a pixel's frame, a mask whose decision is cover (2) or
 uncover (3) leaves with the label background (1) and the weight of the
 decision. Foreground and background masks are unchanged, and with the
