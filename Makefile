@@ -170,6 +170,53 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 	touch $@
 
 # =============================================================================
+# Supply grid repair on the released database (release 1.5)
+# =============================================================================
+
+# Release 1.4's final database keeps one M7 piece of the supply grid that
+# is 16 nm tall, with a V7 array on it, in the channel between the halos of
+# the two line delays, and M3 pads of the grid's via stacks whose 34 nm
+# ends stand 21 nm from signal wires. eco/grid_repair/pad_plan.py reads
+# the released GDS and lists those pads, with the side on which each has
+# room to grow, and eco/grid_repair/eco.tcl removes such pieces with their
+# vias and makes the listed pads 37 nm tall, on a copy of that database,
+# as its own variant; the flow then writes the final database,
+# netlist and GDS as for any run. No cell, signal wire or pin changes.
+# scripts/run_signoff.sh holds the GDS to scripts/check_metal_gaps.py.
+GRID_ECO       := grid_repair
+GRID_RESULTS   := $(WORK)/results/asap7/omr/$(GRID_ECO)
+GRID_LOGS      := $(WORK)/logs/asap7/omr/$(GRID_ECO)
+GRID_REPORTS   := $(WORK)/reports/asap7/omr/$(GRID_ECO)
+GRID_STAMPS    := $(WORK)/stamps/omr/$(GRID_ECO)
+GRID_INPUTS     = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/5_route.sdc \
+                  eco/$(GRID_ECO)/eco.tcl eco/$(GRID_ECO)/pad_plan.py
+
+.PHONY: grid-eco grid-views
+
+$(eval $(call content_sum,$(GRID_ECO),$(GRID_INPUTS),$(STAMPS)/final.done))
+
+grid-eco: $(GRID_STAMPS)/layout.done
+$(GRID_STAMPS)/layout.done: $(STAMPS)/$(GRID_ECO).sum
+	rm -rf $(GRID_RESULTS) $(GRID_LOGS) $(GRID_REPORTS)
+	mkdir -p $(GRID_RESULTS) $(GRID_LOGS) $(GRID_REPORTS) $(GRID_STAMPS)
+	cp $(RESULTS)/5_route.sdc $(GRID_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(GRID_RESULTS)/6_1_fill.sdc
+	python3 eco/$(GRID_ECO)/pad_plan.py $(RESULTS)/6_final.gds $(GRID_REPORTS)/pad_plan.txt | tee $(GRID_LOGS)/pad_plan.log
+	OMR_ECO_BASE=$(RESULTS)/6_final.odb OMR_ECO_OUT=$(GRID_RESULTS)/6_1_fill.odb OMR_ECO_PADS=$(GRID_REPORTS)/pad_plan.txt \
+	  openroad -no_init -no_splash -threads 1 -exit eco/$(GRID_ECO)/eco.tcl \
+	  2>&1 | tee $(GRID_LOGS)/eco.log
+	cat $(GRID_LOGS)/pad_plan.log > $(GRID_REPORTS)/eco_summary.txt
+	grep -h "^eco:" $(GRID_LOGS)/eco.log >> $(GRID_REPORTS)/eco_summary.txt
+	$(ORFS) FLOW_VARIANT=$(GRID_ECO) do-6_final.sdc do-6_report
+	$(ORFS) FLOW_VARIANT=$(GRID_ECO) do-gds
+	$(MAKE) --no-print-directory check-slices DB=$(GRID_RESULTS)/6_final.odb
+	touch $@
+
+# Hand-off views of the repaired database
+grid-views: grid-eco
+	$(MAKE) --no-print-directory views VIEWS_DB=$(GRID_RESULTS)/6_final.odb VIEWS_OUT=$(WORK)/views_$(GRID_ECO)
+
+# =============================================================================
 # Checks
 # =============================================================================
 
@@ -184,7 +231,7 @@ check-slices:
 	OMR_DB=$(DB) OMR_FLOW=$(FLOW) $(OPENROAD) $(FLOW)/scripts/check_slices.tcl
 
 # The whole sign-off run and the project's own checks on the final database
-signoff: $(STAMPS)/final.done bench-src
+signoff: $(STAMPS)/final.done bench-src $(GRID_STAMPS)/layout.done
 	scripts/run_signoff.sh
 
 # Clock tree figures in both modes at both corners, one corner a session
@@ -270,7 +317,7 @@ ci:
 	@echo "ci: PASS"
 
 ci-function: bench-src
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/grid
 	signoff run signoff/omr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 	signoff run signoff/omr_released_bench.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/released_bench
 	scripts/run_fourstate.sh

@@ -163,3 +163,121 @@ the equivalence check the flow's synthesis of the patched RTL, lists the
 committed-set spare with the crossing's held data, and holds the layout to
 release 1.2's final database with ``[frozen]``: base layers, pins, pin order
 and outline, with goals of no cell added, removed, moved or resized.
+
+2. Supply grid shapes (release 1.5)
+===================================
+
+Release 1.5 is release 1.4's final database (run r26) with the supply grid
+brought to the kit's rules where the GDS broke them, in the metal layers
+alone. No cell, signal wire, pin or fill changes, and the RTL, testbench,
+constraints and flow of release 1.4 stay as they are. The change is kept in
+``eco/grid_repair``, and ``make grid-eco`` builds it as the variant
+``grid_repair``:
+
+==================  ==========================================================
+File                Content
+==================  ==========================================================
+``pad_plan.py``     lists, from the released GDS, the M3 pads to lengthen and
+                    the side on which each has room
+``eco.tcl``         the change on release 1.4's final database
+``m1_trials.py``    the two trial fills of section 2.3, run by hand; not part
+                    of the build
+==================  ==========================================================
+
+The flow then writes the final database, netlist, SPEF and GDS from the
+changed database as for any run (``do-6_report``, ``do-gds``), and the
+slice check runs on the result.
+
+2.1 The M7 piece
+----------------
+
+The two guide line delays stand one above the other on the west edge, and
+the 1.0 um halos of their macro grids leave a channel 0.16 um tall between
+them (y 121.864 to 122.024 um). The core grid's M7 strap at x 3.480 um is
+cut by both halos, and the grid generator leaves of it a VDD piece 0.544 um
+wide and 16 nm tall, (3.480, 121.936) to (4.024, 121.952) um, with a V7
+array of seven cuts, each 32 nm tall, onto the M8 VDD strap above. The
+piece is under the 44 nm that the kit's deck allows along M7 (M7.W.5), and
+the cuts stand out of it (V7.AUX.1). It joins nothing but the M8 strap, so
+it carries no current.
+
+``eco.tcl`` finds every supply piece on M4 to M7 that is shorter than
+44 nm along its routing direction, with the vias that land on it, and
+removes them; it stops without writing if such a piece has vias to both
+the layer below and the layer above. On release 1.4 it removes this one
+piece and its V7 array. A new layout from the release 1.4 flow would have
+the piece again, since ``flow/scripts/pdn.tcl`` is unchanged.
+
+2.2 The M3 pads of the via stacks
+---------------------------------
+
+Each via stack from an M2 rail to an M5 strap has an M3 pad 90 nm wide
+and 34 nm tall, the union of its V2 and V3 arrays' enclosures; there are
+12,704. The pad's ends, 34 nm long, are short edges in the ASAP7 design
+rule manual (table 3.12.1), which wants 25 nm from such an edge to the side
+of another M3 shape (M3.S.2). The technology LEF's line-end rule on M3
+starts below 25 nm, so the router held the pads' ends only to the 18 nm of
+side-to-side spacing, and in run r26 a signal wire runs 21 nm from an end
+of 2,295 pads. The kit's deck, as the flow gives it, judges M1 to M3 gaps
+by edge length only in polygons whose edges are all of one length class,
+so it does not see them.
+
+``pad_plan.py`` lists the pads with another M3 shape within 25 nm of an
+end, and for each the side on which it has at least 35 nm to the nearest
+other M3 shape within 13 nm of its width. ``eco.tcl`` adds over each listed
+pad a rectangle of its width and 37 nm tall, 3 nm beyond its top or
+bottom, so that its ends are long edges, held to the 18 nm of M3.S.1. On
+release 1.4, 2,294 pads grow at the top and one at the bottom. The room of
+35 nm keeps 32 nm after the change, above the 31 nm that the LEF's
+line-end keep-out of M3 asks ahead of a wire's end: a first form of the
+change, which made all 12,704 pads 38 nm tall, 2 nm at each end, broke that
+keep-out in 59 places in sign-off's routing check (run r27, first try).
+
+2.3 M1, not changed
+-------------------
+
+The same rules on M1 fail in 15,522 places (table 3.12.1: M1.S.2 at 8,854
+places, 18 to 24 nm against 25; M1.S.4 at 4,367, 19 to 29 nm against 31;
+M1.S.5 at 2,301, 18 to 30 nm against 31). Each is where the router's VIA12
+enclosure, 18 by 22 nm, stands out of the standard cell's pin that it
+lands on, which 71,352 of the 174,149 enclosures do; the cells' and the
+grid's M1 alone have none. The cut's place follows the router's pin
+access, so no metal-only change on the routed database moves it.
+``m1_trials.py`` tried two fills on the whole die: each protruding
+enclosure made 38 nm tall gave 144,342 failures, and each protrusion
+widened along its pin 23,049, against 15,522. These stay open
+(``signoff/pending``); a layout whose router holds M1 line ends to the
+manual's rules is the way to close them.
+
+2.4 Checks
+----------
+
+``scripts/check_metal_gaps.py`` reads the whole die of a GDS and holds it to
+the manual's short-edge gap rules on M1 to M3 and on M8 and M9, line-end
+gaps and extents on M4 to M7, and cuts inside their metals on V4 to V8
+(its header gives each rule). It stands in for what sign-off's drc check
+does not read: that check runs the kit's deck on a draw of 58 of the die's
+289 windows, and the deck leaves the short-edge gaps out. On release 1.4's
+GDS it fails the M7 piece, the 14 parts of V7 cuts outside it, the 2,295
+pads and the M1 places; on release 1.5's, the M1 places alone.
+``tests/grid/test_metal_gaps.py`` runs it on small GDS cases, one for each
+rule, each of which must fail with its rule named, and a clean case, which
+must pass. ``signoff run signoff/omr.toml --only drc --seed 19``, the draw
+whose windows cover the M7 piece, fails release 1.4 on M7.W.5 and V7.AUX.1
+and passes release 1.5.
+
+2.5 Sign-off
+------------
+
+The change has its own sign-off configuration,
+``signoff/omr_grid_repair.toml``: the locked limits, the design and
+testbench copy of ``signoff/omr.toml``, release 1.4's synthesized netlist
+for the equivalence check, and ``[frozen]`` against release 1.4's final
+database: ports, netlist, clock tree, placement, base layers, pins, pin
+order and outline, and the wires and vias of every layer but M3, M7, V7
+and M8. Its goals are no cell added, removed, moved or resized, and no net
+rerouted but VDD and VSS. ``scripts/run_signoff.sh`` (``make signoff``)
+signs off release 1.4 first, then builds and signs off this change, runs
+the drc check on the draw of ``--seed 19``, and the metal gap check, which
+ends open while each rule that it fails has a row in ``signoff/pending``
+(``scripts/gaps_open.py``).
