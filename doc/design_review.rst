@@ -682,3 +682,70 @@ and H-8 were fixed in the RTL before the release run.
      - minor
      - A parameter builds the copy in the APB instance only.
      - Equiv in the sign-off of the release run.
+
+8. Findings from the layout rules
+=================================
+
+Release 1.4's GDS was read with ``signoff run --only drc --seed 19``, whose
+draw of windows covers the west channel between the line delays, and over
+the whole die with ``scripts/check_metal_gaps.py`` against the short-edge
+and line-end rules of the ASAP7 design rule manual (Sechelt-OMR metal-only
+changes, section 2). G-1, G-2 and G-5 are fixed in release 1.5 by the
+supply grid repair; G-3, G-4 and G-6 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The core grid's M7 strap at x 3.480 um, cut by the halos of both
+       line delays, leaves a VDD piece 16 nm tall in the 0.16 um channel
+       between them, with a V7 array whose cuts stand out of it (M7.W.5,
+       V7.AUX.1). Sign-off's default draw of windows misses it.
+     - serious
+     - The repair removes supply pieces under 44 nm along their routing
+       direction and the vias on them; the piece carried no current.
+     - The metal gap check and the drc draw of ``--seed 19`` in ``make
+       signoff``.
+   * - G-2
+     - 2,295 of the 12,704 M3 pads of the via stacks have a signal wire
+       21 nm from an end 34 nm long, against the 25 nm of M3.S.2. The
+       LEF's line-end rule on M3 starts below 25 nm, and the kit's deck
+       does not judge gaps at short edges on M1 to M3.
+     - serious
+     - Those pads are made 37 nm tall, so that their ends are long edges.
+     - The metal gap check in ``make signoff``.
+   * - G-3
+     - 15,522 places on M1 break M1.S.2, S.4 and S.5, each where the
+       router's VIA12 enclosure stands out of the pin it lands on.
+     - serious
+     - None: the cut's place follows the router's pin access, and two
+       trial fills made more failures (metal-only changes, section 2.3).
+     - Open, ``signoff/pending``.
+   * - G-4
+     - Sign-off's drc check reads 58 of the die's 289 windows, and its deck
+       leaves out gaps at short edges on M1 to M3, M8 and M9.
+     - moderate
+     - None in the tool. ``scripts/check_metal_gaps.py`` reads the whole
+       die for those rules.
+     - Open, ``signoff/pending`` (tool).
+   * - G-5
+     - The first form of the pad change made all 12,704 pads 38 nm tall,
+       2 nm at each end, and brought 59 pad corners inside the LEF's M3
+       line-end keep-out of a wire's end (31 nm), which sign-off's routing
+       check failed.
+     - moderate
+     - Only the pads that need it are lengthened, by 3 nm on the side with
+       at least 35 nm of room (``eco/grid_repair/pad_plan.py``).
+     - Routing in the sign-off of the change.
+   * - G-6
+     - ``flow/scripts/pdn.tcl`` and the router's LEF rules are release
+       1.4's, so a new layout from this flow would have G-1 and G-2 again.
+     - minor
+     - None in this release, which changes the released database only.
+     - Open.

@@ -25,6 +25,16 @@ levels and faults do not apply to the block. After sign-off extraction, the
 worst slack over both modes and all corners is +14.3 ps for setup (func SS)
 and +5.0 ps for hold (shift FF).
 
+Release 1.5 is run r27: release 1.4's final database with the supply grid
+repair (Sechelt-OMR metal-only changes, section 2). It removes one M7
+piece of VDD and its V7 array in the channel between the line delays, and
+lengthens 2,295 M3 pads of the grid's via stacks by 3 nm. No cell, signal
+wire, pin or fill changes, so every figure of these notes holds for it, and
+of the views only the GDS differs from release 1.4's (section 9.1); the
+chip takes release 1.5's GDS and keeps release 1.4's other views. Its M1 still breaks the design rule manual's
+short-edge gaps in 15,522 places at the router's VIA12 enclosures, which
+the chip's own rule check of the block will show (README, Open).
+
 Release 1.4 is a new layout of the RTL, with OCCLUSION_OFF and the fixes of
 section 10.3. The outline, floorplan, macro places, pin edges and layers,
 and supply grid are those of release 1.2, while the placement, the pin
@@ -320,7 +330,14 @@ cover test mode (section 9.2).
 ``make views`` writes the views below from a final database into one folder,
 each in its own tool session. They are rebuilt from the repository and never
 committed. The folder of run r26 was written from the signed-off database
-``build/omr/results/asap7/omr/base/6_final.odb``.
+``build/omr/results/asap7/omr/base/6_final.odb``. ``make grid-views`` writes
+release 1.5's folder, ``build/omr/views_grid_repair``, from run r27's
+database ``build/omr/results/asap7/omr/grid_repair/6_final.odb``, and the
+read-back passes on it as on run r26's. Against run r26's folder, written
+in the same session, ``omr.lef``, ``omr.v``, ``omr_phys.v`` and both
+Liberty models are byte for byte the same, ``omr.spef`` differs only in its
+date line and the two SDC files only in the order of four derate lines,
+while ``omr.gds`` holds the repair and the GDS note names its source.
 
 ================  ===========================================  =============
 File              Content                                      Corner, mode

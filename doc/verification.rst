@@ -848,3 +848,53 @@ The misses are these:
 - The bench takes the rise of ready as the sign that START has arrived.
 - Mutants and coverage are sign-off's on the whole bench (section 5), with
   no draw of their own for the new cases.
+
+13. Release 1.5: layout rules over the whole die
+================================================
+
+Release 1.5 changes supply shapes only, so the function and its bench are
+release 1.4's, and sign-off of the repaired database runs them again
+(``signoff/omr_grid_repair.toml``). What is new is a check of the layout:
+``scripts/check_metal_gaps.py`` reads the whole die of a GDS against the
+short-edge and line-end rules of the ASAP7 design rule manual that
+sign-off's sampled drc check does not cover (Sechelt-OMR metal-only
+changes, section 2.4).
+
+``tests/grid/make_gap_cases.py`` draws a small GDS with one clean crossing of
+M1 to M9, and one GDS for each fault: an M7 piece 16 nm tall with V7 cuts
+standing out of it, two M5 line ends 30 nm apart on one track, two M4 line
+ends 31 nm apart corner to corner on adjacent tracks, an M8 piece whose
+40 nm end stands 42 nm from a strap, two M9 ends of 40 nm 44 nm apart, an M3
+pad's 34 nm end 21 nm from a wire (also drawn inside a cell instance), and
+two M2 ends of 18 nm 28 nm apart. ``tests/grid/test_metal_gaps.py`` requires
+each fault to fail with its rule and gap named, the clean case to pass, and
+a missing file or top cell to end in an error. ``tests/grid/test_gaps_open.py``
+requires ``scripts/gaps_open.py`` to call a failed report open only when each
+failing rule has a row in the pending list, and never a pass, an error or a
+report cut short. CI runs both.
+
+On the designs:
+
+==================  ========================================================
+GDS                 Result of ``scripts/check_metal_gaps.py``
+==================  ========================================================
+release 1.4 (r26)   fails: M7 extent (1, 16 nm), V7 inside (14 parts of 7
+                    cuts), M3.S.2 (2,295 at 21 nm), M1.S.2 (8,854), M1.S.4
+                    (4,367), M1.S.5 (2,301)
+release 1.5 (r27)   fails: M1.S.2 (8,854), M1.S.4 (4,367), M1.S.5 (2,301);
+                    smallest gap at M3 edges of 36 nm or less 27.0 nm, at
+                    M4 line ends 44.5 nm
+==================  ========================================================
+
+``signoff run signoff/omr.toml --only drc --seed 19`` fails release 1.4 on
+M7.W.5 and V7.AUX.1 at the piece, and the same draw passes release 1.5.
+
+The misses are these:
+
+- M1 fails in 15,522 places, all at the router's VIA12 enclosures (README,
+  Open).
+- The check covers the rules that its header lists; the deck's other rules
+  are read on sign-off's draw of windows only.
+- The rules are coded from the manual's tables; the manual's own figures
+  for M4 to M7 line-end extents are below the kit deck's 44 nm, which the
+  check uses.
