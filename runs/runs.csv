@@ -36,3 +36,4 @@ r24,7230955,3x3,eco,55890,7507.2,54.7,29.0,0,4.9,,0,r23_occlusion_off.rst,"clean
 r25,27566f8,3x3,global route,,,,0.2,0,10.0,0,,r26_first_item_apb_reset.rst,"first layout of rtl/ with OCCLUSION_OFF folded in, the slot request on offer and the APB logic reset on a pclk edge: global route clean (setup +0.2 ps and hold +10.0 ps over estimated wires, 93 hold buffers); stopped in detailed route when the review of the fixes found the reset copy's crossing fault (H-1) and two more claim cases (H-2, H-3)"
 r26,8c5f981,3x3,final,55409,7470.4,54.5,14.3,0,5.0,0,0,r26_first_item_apb_reset.rst,"clean checkout of 8c5f981, build folder empty: make final NUM_CORES=10 in 1 h 35 min; run_signoff.sh --record at 099dd88 SIGNOFF PASS (28 checks), make signoff at bff8ebb SIGNOFF PASS (29 checks) with every project check and the reset phase sweep (502 of 502) passing; release run SIGNOFF PASS (29 checks, lock 139 files, record 18 of 18); 1856 hold buffers (779 port 311 scan 766 functional) and 5 slew buffers; release 1.4"
 r27a,c691db6,3x3,final,,,,14.3,0,5.0,,,r27_grid_repair.rst,"first form of the supply grid repair on run r26's database (uncommitted): M7 piece removed and all 12704 M3 via-stack pads made 38 nm tall; sign-off failed routing (59 LEF58 M3 line-end keep-out markers), frozen and goals"
+r27,c2f1ec2,3x3,final,55409,7470.4,54.5,14.3,0,5.0,0,0,r27_grid_repair.rst,"supply grid repair on run r26's database (make grid-eco): M7 piece and its V7 array removed, 2295 M3 via-stack pads made 37 nm tall; SIGNOFF PASS omr_grid_repair (29 checks, --record); release build: clean checkout of c691db6 rebuilt r26 bit for bit (43013f1a), moved to dee101c, make signoff run_signoff OPEN (metal gap check fails on M1 only, 15522 places, listed), repaired 6_final.odb 8b99b6e9 as at c2f1ec2; release run SIGNOFF PASS (30 checks, lock 139 files, record 18 of 18); release 1.5"
